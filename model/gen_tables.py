@@ -91,6 +91,13 @@ def python_text(seed, log):
     return "\n".join(lines) + "\n"
 
 
+def check_seed_range(seed):
+    # The SINR stage stores only bits 13 to 0 of a seed
+    for index, entry in enumerate(seed):
+        if not 2 ** 14 <= entry < 2 ** 15:
+            sys.exit(f"FAIL: SEED[{index}] = {entry} lies outside [2^14, 2^15)")
+
+
 def main():
     # Compute tables
     print("gen_tables: computing SEED (64) and LOG (128)")
@@ -98,6 +105,7 @@ def main():
     log = log_table()
     check_width("SEED", seed, 16)
     check_width("LOG", log, 12)
+    check_seed_range(seed)
     print(f"gen_tables: SEED[0] = {seed[0]}, SEED[63] = {seed[63]}, LOG[0] = {log[0]}, LOG[127] = {log[127]}")
 
     # Write outputs

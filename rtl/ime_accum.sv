@@ -85,8 +85,10 @@ module ime_accum #(
   logic [11:0]         push_tag;
 
   // snapshot FIFO, five behind the head register
-  logic [143:0]        fifo_value [5];
-  logic [11:0]         fifo_tag [5];
+  // The entries are packed arrays, so that synthesis builds them as registers and no memory takes
+  // the read pointer into a copy of its own.
+  logic [4:0][143:0]   fifo_value;
+  logic [4:0][11:0]    fifo_tag;
   logic [2:0]          write_pointer;
   logic [2:0]          read_pointer;
   logic [2:0]          fifo_count;

@@ -454,17 +454,35 @@ module ime_sinr
   logic [15:0] norm_mantissa;
   logic [5:0] norm_exponent;
   logic norm_nonpositive;
+  logic [15:0] next_mantissa;
 
   always_comb begin
     rounded = {1'b0, top_bits[16:1]} + 17'(top_bits[0]);
+    next_mantissa = {rounded[16] | rounded[15], rounded[14:0]};
   end
 
   // Renormalize when rounding reaches 2^16
   always_ff @(posedge clk) begin
     if (cycle_valid[11] | cycle_valid[12] | cycle_valid[15]) begin
-      norm_mantissa <= {rounded[16] | rounded[15], rounded[14:0]};
+      norm_mantissa <= next_mantissa;
       norm_exponent <= top_exponent + 6'(rounded[16]);
       norm_nonpositive <= top_nonpositive;
+    end
+  end
+
+  // Look up the seed of Md beside its mantissa
+  // Every seed lies in [2^14, 2^15), so only bits 13 to 0 are stored. The table's output goes to this
+  // register alone, which lets synthesis fold the register into the table and keep its name.
+  logic [13:0] norm_seed;
+  logic [15:0] seed_entry;
+
+  always_comb begin
+    seed_entry = recip_seed(next_mantissa[14:9]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (cycle_valid[11]) begin
+      norm_seed <= seed_entry[13:0];
     end
   end
 
@@ -496,7 +514,7 @@ module ime_sinr
   // Cycle 13 forms Md y0, cycle 15 u15 y0, cycles 17 and 18 the two quotients.
   logic [5:0] det_exponent;
   logic det_nonpositive;
-  logic [15:0] seed;
+  logic [13:0] seed;
   logic [16:0] shared_left;
   logic [15:0] shared_right;
 
@@ -504,13 +522,13 @@ module ime_sinr
     if (cycle_valid[12]) begin
       det_exponent <= norm_exponent;
       det_nonpositive <= norm_nonpositive;
-      seed <= recip_seed(norm_mantissa[14:9]);
+      seed <= norm_seed;
       shared_left <= {1'b0, norm_mantissa};
-      shared_right <= recip_seed(norm_mantissa[14:9]);
+      shared_right <= {2'b01, norm_seed};
     end
     if (cycle_valid[14]) begin
       shared_left <= {1'b0, newton_factor};
-      shared_right <= seed;
+      shared_right <= {2'b01, seed};
     end
     if (cycle_valid[16]) begin
       shared_left <= {1'b0, first_mantissa};

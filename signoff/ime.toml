@@ -125,13 +125,10 @@ reason = "no register field reaches above bit 23, so the top byte of write data 
 # reciprocal seed, whose 64 table entries all lie between 2^14 and 2^15, and the pair bit of the second SINR
 # record, which is always 1.
 [[retimed]]
-registers = ["u_gold.id_term[0]", "u_gold.id_term_delayed[0]", "u_gold.c_init[0]", "u_sinr.seed[14]", "sinr_rec1[16]"]
+registers = ["u_gold.id_term[0]", "u_gold.id_term_delayed[0]", "u_gold.c_init[0]", "sinr_rec1[16]"]
 reason = "register bits loaded only with a constant 1, which synthesis removes"
 
 # Recoded multiplier operand
 # The SINR stage's shared right operand is loaded from the reciprocal seed table in one cycle and from the seed
 # register in another. Synthesis recodes it around the constant seed bits, and its 14 remaining flip-flops
 # lose their names.
-[[retimed]]
-registers = ["u_sinr.shared_right[*]"]
-reason = "synthesis recodes the shared operand register around the seed's constant bits and drops its name"

@@ -2,7 +2,8 @@
 # Testbench build and runs
 set -u
 cd "$(dirname "$0")/.."
-build=build/tb
+# let IME_BENCH_BUILD name another build folder, so that two benches can build side by side
+build=${IME_BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
 # read the design's sources, clock period and runs
