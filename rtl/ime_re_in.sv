@@ -234,7 +234,9 @@ module ime_re_in #(
   assign gold_wait = {1'b0, beat_prb} > {1'b0, gold_prb} + 8'd1;
 
   // Sort the beat in its first cycle
-  assign examine = beat_valid && buffer_ready && !buffer_hold && !phase;
+  // Beats already taken are sorted against their set during a release too. After an end of burst no beat
+  // is held, since none is taken until the end beat is sorted.
+  assign examine = beat_valid && buffer_ready && !phase;
   assign take_drop = examine && mismatch;
   assign take_error = examine && !mismatch && protocol_error && !credit_short;
   assign take_process = examine && !mismatch && !protocol_error && !credit_short && !line_wait && !gold_wait;
@@ -417,6 +419,7 @@ module ime_re_in #(
     end
   end
 
-  assign busy = phase || s1_valid || slot_valid;
+  // Count a held beat as busy, so that a release drains it before the buffer opens
+  assign busy = beat_valid || phase || s1_valid || slot_valid;
 
 endmodule
