@@ -139,6 +139,7 @@ module ime_tb;
   bit stream_restart = 1'b0;
   bit junk_inputs = 1'b0;
   bit gaps_on = 1'b1;
+  bit lead_writes = 1'b0;
 
   // stream state
   int re_sent = 0;
@@ -147,6 +148,11 @@ module ime_tb;
   int ce_sent = 0;
   int ce_junk_taken = 0;
   bit ce_offering_junk = 1'b0;
+  bit ce_offering_lead = 1'b0;
+  int ce_lead_line = -1;
+  int ce_leads_taken = 0;
+  int ce_leads_paired = 0;
+  bit ce_lead_previous = 1'b0;
   int expect_index = 0;
   int records_seen = 0;
 
@@ -363,13 +369,18 @@ module ime_tb;
   always @(posedge clk) begin
     int next;
     int junk;
+    int lead_line;
     bit taken;
+    bit lead_taken;
     next = ce_sent;
     junk = ce_junk;
+    lead_line = ce_lead_line;
     taken = ce_valid && ce_ready;
+    lead_taken = 1'b0;
     if (stream_restart) begin
       next = 0;
       junk = ce_junk_request;
+      lead_line = -1;
       ce_junk_taken <= 0;
     end else if (taken && !junk_inputs) begin
       if (checks_on && compute_closed()) begin
@@ -378,13 +389,23 @@ module ime_tb;
       if (ce_offering_junk) begin
         junk = ce_junk - 1;
         ce_junk_taken <= ce_junk_taken + 1;
+      end else if (ce_offering_lead) begin
+        lead_line = ce_sent;
+        lead_taken = 1'b1;
+        ce_leads_taken <= ce_leads_taken + 1;
       end else begin
         next = ce_sent + 1;
+        if (ce_lead_previous) begin
+          ce_leads_paired <= ce_leads_paired + 1;
+        end
       end
     end
+    ce_lead_previous <= lead_taken;
     ce_sent <= next;
     ce_junk <= junk;
+    ce_lead_line <= lead_line;
     ce_offering_junk <= 1'b0;
+    ce_offering_lead <= 1'b0;
     if (junk_inputs) begin
       ce_valid <= 1'($urandom_range(1));
       {ce_last, ce_first, ce_burst, ce_subframe, ce_carrier, ce_addr, ce_we} <= 23'($urandom);
@@ -392,6 +413,7 @@ module ime_tb;
     end else if (ce_valid && !taken && !stream_restart) begin
       ce_valid <= 1'b1;
       ce_offering_junk <= ce_offering_junk;
+      ce_offering_lead <= ce_offering_lead;
     end else if (junk > 0 && !stream_restart) begin
       // offer a write that belongs to no set, marked last so that a wrong acceptance seals the buffer
       ce_valid <= 1'b1;
@@ -399,8 +421,20 @@ module ime_tb;
       {ce_last, ce_first} <= 2'b10;
       {ce_burst, ce_subframe, ce_carrier, ce_addr, ce_we} <= 20'($urandom);
       ce_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    end else if (lead_writes && next < ce_limit && next < ce_total && !stream_restart && ce_mem[next][212]
+                 && lead_line != next) begin
+      // Lead a set with a first write of the paired carrier that selects no macro, so that the set's own first
+      // write restarts the set in the next cycle. The sequence preparation then starts twice in a row.
+      ce_valid <= 1'b1;
+      ce_offering_lead <= 1'b1;
+      {ce_last, ce_first} <= 2'b01;
+      ce_we <= 3'b000;
+      ce_carrier <= ce_mem[next][203:202] ^ 2'b01;
+      ce_subframe <= 4'($urandom_range(9));
+      {ce_burst, ce_addr} <= 11'($urandom);
+      ce_data <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     end else if (next < ce_limit && next < ce_total && !stream_restart
-                 && !(gaps_on && $urandom_range(99) < ce_gap_percent)) begin
+                 && !(gaps_on && !lead_taken && $urandom_range(99) < ce_gap_percent)) begin
       ce_valid <= 1'b1;
       ce_data <= ce_mem[next][191:0];
       ce_we <= ce_mem[next][194:192];
@@ -821,6 +855,21 @@ module ime_tb;
     cfg_expect(ADDR_ERRORS, status_mem[1], 32'hffff_ffff, "ERRORS after the case");
   endtask
 
+  // Check that a first write of the paired carrier was taken in the cycle before each set's own first write.
+  task automatic check_leads();
+    int sets;
+    sets = 0;
+    for (int i = 0; i < ce_total; i++) begin
+      sets += ce_mem[i][212];
+    end
+    $display("lead writes: %0d sets, %0d lead writes taken, %0d in the cycle before the set's first write", sets,
+             ce_leads_taken, ce_leads_paired);
+    if (ce_leads_taken != sets || ce_leads_paired != sets) begin
+      fail($sformatf("%0d sets, but %0d lead writes taken and %0d of them right before the set's first write", sets,
+                     ce_leads_taken, ce_leads_paired));
+    end
+  endtask
+
   // stream the case
   task automatic run_case();
     re_limit <= re_total;
@@ -931,13 +980,19 @@ module ime_tb;
     logic [31:0] value;
     orphan = open_only_beats();
     $display("release command: first set sealed, %0d beats that close no set, no end of burst", orphan);
+    $display("  the first beat is sent before the command, the others back to back from the cycle it is written,");
+    $display("  so that beats are taken while the release crosses to the compute side");
     $display("  checks: the command completes, the buffer opens, no record comes from the cut burst,");
     $display("          and the case replayed after it is bit-exact");
     ce_limit <= set_end_write(0);
-    re_limit <= orphan;
-    while (!(ce_sent >= set_end_write(0) && re_sent >= orphan))
+    re_limit <= 1;
+    while (!(ce_sent >= set_end_write(0) && re_sent >= 1))
       @(posedge clk);
     repeat (32) @(posedge clk);
+
+    // Offer the other beats as the command is written
+    gaps_on <= 1'b0;
+    re_limit <= orphan;
     cfg_write(ADDR_COMMAND, 32'h1);
     value = 32'h10;
     for (int poll = 0; poll < 200 && (value[4] || !value[0]); poll++) begin
@@ -946,6 +1001,8 @@ module ime_tb;
     if (value[4] || !value[0]) begin
       fail($sformatf("STATUS %08h: the release command did not complete with the buffer open", value));
     end
+    $display("  %0d of the %0d beats were taken before the buffer opened", re_sent, orphan);
+    gaps_on <= 1'b1;
     @(posedge clk);
     stream_restart <= 1'b1;
     @(posedge clk);
@@ -1293,6 +1350,12 @@ module ime_tb;
         ready_percent = 60;
         ready_low_cycles = 2000;
       end
+      "carriers": begin
+        re_gap_percent = 15;
+        ce_gap_percent = 15;
+        ready_percent = 75;
+        lead_writes = 1'b1;
+      end
       "review": begin
         ready_percent = 80;
       end
@@ -1364,8 +1427,18 @@ module ime_tb;
         run_review();
         check_status(32'h0);
       end else begin
+        if (lead_writes) begin
+          $display("lead writes: each set's first write comes in the cycle after a first write of the paired");
+          $display("  carrier (carrier bit 0 inverted) that selects no macro, so the sequence preparation starts");
+          $display("  twice in a row");
+          $display("  checks: the sequences are prepared for the set's own carrier, records bit-exact, and");
+          $display("          DROPS counts no restart");
+        end
         run_case();
         check_status(32'h0);
+        if (lead_writes) begin
+          check_leads();
+        end
       end
     end
 
