@@ -129,3 +129,23 @@ figure or the run did not reach it.
      - 0 judged markers
      - \-
      - :doc:`second-pass`
+   * - ``main``
+     - 5748676 (named seed and FIFO registers, release drain)
+     - GDS and sign-off
+     - +7.6 (sign-off)
+     - 0 (sign-off)
+     - +4.7 (sign-off)
+     - 0
+     - 0 judged markers
+     - 14,152
+     - :doc:`third-pass`
+   * - ``main_eco``
+     - 5748676 (named seed and FIFO registers, release drain)
+     - ECO round on ``main``, GDS and SIGNOFF PASS
+     - +12.1 (sign-off)
+     - 0 (sign-off)
+     - +8.1 (sign-off)
+     - \-
+     - 0 judged markers
+     - 14,153
+     - :doc:`third-pass`

@@ -85,7 +85,8 @@ The RTL comparison's remaining differences came through five RTL register bits t
 constant 1 (the low bit of 2 ID + 1 in the Gold initialization pipeline, bit 14 of the reciprocal seed, whose 64
 entries all lie between 2^14 and 2^15, and the pair bit of the second record), which synthesis removes, and
 through the SINR stage's shared operand register, whose 14 remaining flip-flops synthesis recoded without
-names. signoff/ime.toml lists both under ``[[retimed]]`` with these reasons.
+names. signoff/ime.toml lists both under ``[[retimed]]`` with these reasons. (The third pass traced those 14
+flip-flops to a copy of the seed table's address register that synthesis had made; see :doc:`third-pass`.)
 
 ECO round
 ---------

@@ -9,47 +9,68 @@ is in doc/spec.rst and doc/interface.rst.
 
 ![Layout of run main_eco at M2 to M7](doc/images/layout.png)
 
-The picture is drawn by scripts/picture.py from the GDS of run `main_eco` (RTL commit 24349d8). The upright
+The picture is drawn by scripts/picture.py from the GDS of run `main_eco` (RTL commit 5748676). The upright
 lines are the M7 supply straps; the two blocks along the top edge are the estimate and filter-state macros.
 
-**The block is not signed off.** The last sign-off run, on run `main_eco`, ended SIGNOFF FAIL with 27 checks
-passed and one failed: the RTL comparison's random item, which signoff/pending now lists with its cause (a
-repeat of that check on `main_eco` reads OPEN under the row). Timing, slew, DRC, LVS, routing, gate-level
-simulation, power and IR all pass on that run.
+**The block is signed off.** `signoff run signoff/ime.toml -D run=main_eco --record` on run `main_eco` ended
+SIGNOFF PASS, with 28 checks passed and none failed; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge. No item is pending. The sign-off run read the files of the commit that records its figures
+in runs/signoff.csv; the layout was built from the RTL of commit 5748676, which no later commit changes.
 
 ## Targets and results
 
-All figures come from run `main_eco` (an ECO round on run `main`, a clean synthesis of RTL commit 24349d8 to
-GDS) and the sign-off command on it, except where another run is named. runs/second-pass.rst records the runs.
+All figures come from run `main_eco` (an ECO round on run `main`, a clean synthesis of RTL commit 5748676 to
+GDS) and the sign-off command on it, except where another run is named. The run record "Third pass" in runs/
+describes the runs, and runs/signoff.csv holds the recorded figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | REs per cycle, workload | at least 2.0 | 2.0 | bench, `+test=workload` |
 | Cycles per SINR pair | at most 8.0 | 8.0 | bench, `+test=workload` |
 | Bit-exact against the model | all runs | 12 of 12 runs pass | signoff bench |
-| Line and branch coverage | 90% | pass, at least 90% of each | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors 11, 25 and 105, see runs/second-pass.rst) | signoff mutants |
-| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +23.8 ps | signoff slack |
-| Hold at SS and FF | slack at least 0 | +8.0 ps | signoff slack |
-| Slew, capacitance | Liberty limits | no pin over | signoff electrical |
-| Cells | at most 100,000 | 83,083 at synthesis | signoff size |
-| SLVT share | at most 35% | 20.5% | scripts/targets.sh |
-| Starting utilization | 56% | 55.7% | scripts/targets.sh |
+| Line and branch coverage | 90% | 99.3% of lines, 98.2% of branches | signoff coverage |
+| Mutants caught | 85% of all, 70% in control | 29 of 30, 17 of 20 (survivors 25, 92, 104 and 106, listed below) | signoff mutants |
+| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +12.1 ps | signoff slack |
+| Hold at SS, TT and FF | slack at least 0 | +8.1 ps (FF) | signoff slack |
+| Slew, capacitance | Liberty limits | no pin over (worst slew 0.286 ns of 0.32) | signoff electrical |
+| Clock slew | at most 60 ps | 52.2 ps | signoff clocks |
+| Cells | at most 100,000 | 82,968 at synthesis | signoff size |
+| SLVT share | at most 35% | 21.2% | scripts/targets.sh |
+| Starting utilization | 56% | 55.9% | scripts/targets.sh |
 | Outline | 3:2 | 192.78 x 128.52 um die, 190.62 x 126.36 um core | flow/outline.mk |
 | Gate-level simulation, synthesized and final netlist | all runs | 24 of 24 | signoff gatesim |
 | Equivalence with the synthesized netlist, crossings, clocks, constraints | pass | pass | signoff |
-| Final netlist against the RTL | pass | registers pass; 52 differences in the random runs | signoff rtl |
+| Final netlist against the RTL | pass | pass; 9,192 of 9,400 registers proved, no difference in 64 random runs | signoff rtl |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | LVS and routing | clean | pass | signoff lvs, routing |
-| Power at the workload | recorded | 43.1 mW | signoff power |
-| Static IR drop | at most 3% per rail | pass (2.18% on run `main`) | signoff ir |
+| Power at the workload | recorded | 43.3 mW (21.0 mW in the macros) | signoff power |
+| Static IR drop | at most 3% per rail | 2.17% VSS, 1.33% VDD | signoff ir |
 | Scan shift through every chain | all chains | 8 of 8 chains pass | scripts/scan_shift.sh |
 | No unknown control output after reset | none | none | scripts/xcheck.sh |
 
 Throughput, coverage and mutants are independent of the layout. The RTL was frozen at commit 70ff096, with
-`LANES` = 2 (runs/trial-synthesis.rst explains why the block is about 83,000 cells rather than the planned
-50,000). One change followed, in commit 24349d8, for a sign-off report: the covariance lanes keep each stage-1
-row in a register of its own, so that the final netlist's registers have partners in the RTL.
+`LANES` = 2 (the run record "Trial synthesis" explains why the block is about 83,000 cells rather than the
+planned 50,000). Three changes followed, each for a report or a failing test:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 24349d8 | The covariance lanes keep each stage-1 row in a register of its own | sign-off's RTL comparison found registers with no partner in the RTL |
+| 8821d29 | The reciprocal seed is looked up into a register of its own, and the snapshot FIFO's entries are packed arrays | the RTL comparison's random runs failed on unnamed copies of the table's and the FIFO's address registers |
+| 5748676 | Beats held in the input during a release are sorted against the released set before the buffer opens | a bench variant of the release, which offers beats as the command is written, failed the replay |
+
+## Known weaknesses
+
+- Four mutants survive, and no bench test answers them: 25 (`u_ce_buf.fetch_previous` stuck at 0) changes only
+  when the filter's reads get the serving macro, which the specification leaves free; 92 (`set_rb_count` loaded
+  outside SEALED) and 106 (`u_ce_buf.lines_loaded` stuck at 1) change nothing visible after the release fix,
+  by the reasoning in the run record; 104 (`!copy_ack` inverted in `u_cdc.config_taken`) moves the clear of
+  STATUS pending by one `cfg_clk` cycle, which the specification does not fix. An assertion in the RTL would
+  show 104; none was added.
+- Timing on paths through the macros rests on the macros' typical-only views, and macro power on the stated
+  2.5 mW per macro, as the sign-off notes say.
+- The SS and FF SPEF hand-off views are the same extraction, since the platform has one set of extraction
+  rules.
+- The hand-off views were read back only for their corner delays (see the run record).
 
 ## Tools
 
@@ -76,10 +97,11 @@ placement, `signoff run --early` on the placed database and scripts/check_floorp
 
 ## What was run
 
-Run `main` is a clean synthesis of commit 24349d8 to GDS (`make gds`, about 1 hour 35 minutes on 8 threads, most
-of it in detailed routing). Sign-off on it passed everything but setup (-16.5 ps), hold at FF (-2.3 ps), slew on
-three nets of 64 to 115 loads, and the RTL comparison. `make eco_spef RUN=main` and `make eco RUN=main` then
-ran the ECO round (flow/eco.tcl with flow/eco_repair.tcl, timed with sign-off's SPEF), which split the three
-nets, repaired setup and hold, rerouted to 0 violations and wrote run `main_eco`. `make signoff RUN=main_eco`
-runs the sign-off command and the project's scripts on it. The hand-off views come from `make handoff
-RUN=main_eco`. See runs/second-pass.rst.
+Run `main` is a clean synthesis of commit 5748676 to GDS (`make gds`, about 1 hour 43 minutes on 8 threads,
+most of it in detailed routing). Sign-off on it passed setup (+7.6 ps) and hold (+4.7 ps) and failed slew on
+one scan-enable net of 58 loads and the RTL comparison's register item, which the `[[retimed]]` entry for
+`u_re_in.s1_j` then settled. `make eco_spef RUN=main` and `make eco RUN=main` ran the ECO round (flow/eco.tcl
+with flow/eco_repair.tcl, timed with sign-off's SPEF), which split that net, repaired setup and hold, rerouted
+to 0 violations and wrote run `main_eco` in 35 minutes. `make signoff RUN=main_eco` runs the sign-off command
+and the project's scripts on it. The hand-off views come from `make handoff RUN=main_eco`. The run record
+"Third pass" in runs/ has the details.
