@@ -157,6 +157,12 @@ in the eight macros), and the worst static drop 2.17% on VSS and 1.33% on VDD. T
 9,400 registers, and the 64 random runs of 20,000 cycles found no difference. Coverage is 99.3% of lines and
 98.2% of branches. The figures are recorded in runs/signoff.csv.
 
+A release run on the commit that recorded these figures (``signoff run signoff/ime.toml -D run=main_eco
+--release``) ended::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks on ``main_eco``'s final netlist and database all passed: scripts/xcheck.sh (621 compute edges, no
 unknown control output), scripts/scan_shift.sh (all eight chains return their pattern) and scripts/targets.sh
 (starting utilization 55.9%, SLVT 21.2% of standard cells, final utilization 58.3%, die 192.78 x 128.52 um,

@@ -14,7 +14,9 @@ lines are the M7 supply straps; the two blocks along the top edge are the estima
 
 **The block is signed off.** `signoff run signoff/ime.toml -D run=main_eco --record` on run `main_eco` ended
 SIGNOFF PASS, with 28 checks passed and none failed; frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge. No item is pending. The sign-off run read the files of the commit that records its figures
+nothing to judge. No item is pending. A release run on commit 8fd4723 (`signoff run signoff/ime.toml -D
+run=main_eco --release`) then ended SIGNOFF PASS with 29 checks passed, the record among them (20 of 20
+figures within their bounds of the recorded values). The sign-off run read the files of the commit that records its figures
 in runs/signoff.csv; the layout was built from the RTL of commit 5748676, which no later commit changes.
 
 ## Targets and results
