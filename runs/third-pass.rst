@@ -29,7 +29,8 @@ rtl/ime_sinr.sv now looks the seed up from the rounded mantissa into a 14-bit re
 ``norm_seed``, loaded with the determinant's mantissa. The table's output goes to that register alone, so
 memory_dff folds the output register instead, and the register keeps the name of the wire it drives. Bits 15
 and 14 of a seed are always 0 and 1, so neither ``norm_seed`` nor ``seed`` stores them, and model/gen_tables.py
-now fails if a seed leaves [2^14, 2^15). rtl/ime_accum.sv keeps the FIFO's entries in packed arrays, which are
+now fails if a seed leaves [2^14, 2^15) (given a table holding 32768, it printed ``FAIL: SEED[1] = 32768 lies
+outside [2^14, 2^15)``). rtl/ime_accum.sv keeps the FIFO's entries in packed arrays, which are
 registers to synthesis rather than a memory. A probe synthesis of these changes had no unnamed flip-flop (there
 were 17), and signoff/ime.toml no longer lists the operand register or seed bit 14 under ``[[retimed]]``.
 
