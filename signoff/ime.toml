@@ -121,18 +121,13 @@ reason = "no register field reaches above bit 23, so the top byte of write data 
 
 # Constant register bits
 # Each of these RTL register bits is only ever loaded with a constant 1, so synthesis removes it: the low bit
-# of 2 ID + 1 in the Gold initialization pipeline (id_term, id_term_delayed and c_init), bit 14 of the
-# reciprocal seed, whose 64 table entries all lie between 2^14 and 2^15, and the pair bit of the second SINR
-# record, which is always 1.
+# of 2 ID + 1 in the Gold initialization pipeline (id_term, id_term_delayed and c_init), and the pair bit of the
+# second SINR record, which is always 1.
 [[retimed]]
 registers = ["u_gold.id_term[0]", "u_gold.id_term_delayed[0]", "u_gold.c_init[0]", "sinr_rec1[16]"]
 reason = "register bits loaded only with a constant 1, which synthesis removes"
 
+# Stage-1 j bits of the input
 [[retimed]]
 registers = ["u_re_in.s1_j[*]"]
 reason = "synthesis moves lane 0's phase select from ahead of the stage-1 j register to behind it, where it picks lane 1's bit or a register of look_j[0] named s1_j[0][1]"
-
-# Recoded multiplier operand
-# The SINR stage's shared right operand is loaded from the reciprocal seed table in one cycle and from the seed
-# register in another. Synthesis recodes it around the constant seed bits, and its 14 remaining flip-flops
-# lose their names.
