@@ -2,12 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the
-requirements and the plan. They worked concrete cases through it by hand, recomputed its budgets, and reported
-only faults that they could show, each with its failing case. The first review gave R1 to R11 after duplicate
-findings were merged. The plan was then fixed, and a second review of the fixed plan gave S1 to S5. Every fix
-is in the Khulna-IME specification and interface specification. A finding is closed when the run that covers it
-passes.
+The plan was reviewed before any design work in three independent passes, each given only the requirements and
+the plan and each looking for one class of fault: ordinary operation, limits and mode changes, and budgets. Each
+pass worked cases through by hand and ran nothing. The first review gave R1 to R11 after the findings that two
+passes shared were merged. The plan was then fixed, and a second reading of the plan against the requirements,
+in which nothing was run either, gave S1 to S5. Every fix is in the Khulna-IME specification and interface
+specification. A finding is closed when the run that covers it passes.
 
 .. list-table::
    :header-rows: 1
