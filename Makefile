@@ -148,11 +148,22 @@ eco: $(RESULTS)/5_route.odb $(ECO_EDITS) flow/eco.tcl
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
 
+# The signed-off layout from a clean checkout
+# The flow to GDS, sign-off's SPEF of that layout, the ECO round on it, and then the sign-off of the ECO run
+# with the project's scripts, each as its own target above.
+.PHONY: final
+final:
+	$(MAKE) gds RUN=$(RUN)
+	$(MAKE) eco_spef RUN=$(RUN)
+	$(MAKE) eco RUN=$(RUN)
+	$(MAKE) signoff RUN=$(RUN)_eco
+
 # Sign-off
 # The project's own scripts run after the command whatever it found, and the recipe fails if any of them
 # fails. Its first line names no $(MAKE), so that make -n only prints it.
 # SIGNOFF_ARGS passes options such as --record to the command.
-# An ECO run has no earlier stages of its own, so it is signed off as make eco left it.
+# An ECO run has no earlier stages of its own, so it is signed off as make eco left it, and the floorplan
+# check reads the placed database of the run that the ECO round started from.
 SIGNOFF_NEEDS := $(if $(filter %_eco,$(RUN)),,$(RESULTS)/6_final.gds)
 signoff: $(SIGNOFF_NEEDS) $(VIEWS)
 	status=0; \
@@ -161,7 +172,7 @@ signoff: $(SIGNOFF_NEEDS) $(VIEWS)
 	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
 	scripts/targets.sh $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
-	$(MAKE) check
+	$(MAKE) check RUN=$(patsubst %_eco,%,$(RUN))
 
 # Constraints and taps on the placed database
 # Both take the placed database as it stands, so that an edit elsewhere does not start the flow again.

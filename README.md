@@ -94,6 +94,7 @@ placement, `signoff run --early` on the placed database and scripts/check_floorp
 | `make bench` | the testbench through sign-off |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `gds` | the flow stage by stage, each saving its database under build/flow/main |
 | `make signoff` | the whole sign-off, then scripts/xcheck.sh, scripts/scan_shift.sh and scripts/targets.sh |
+| `make final` | from a clean checkout: `make gds`, `make eco_spef`, `make eco`, then `make signoff` on the ECO run (`main_eco`) |
 | `make handoff` | GDS, LEF, netlist, Liberty for SS and FF, SPEF, functional SDC and the SRAM power assumption in build/handoff |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
