@@ -149,3 +149,13 @@ figure or the run did not reach it.
      - 0 judged markers
      - 14,153
      - :doc:`third-pass`
+   * - ``main_eco`` (rebuilt)
+     - 5748676 (named seed and FIFO registers, release drain)
+     - ``make final`` from an empty build folder, GDS, ECO round and SIGNOFF PASS
+     - +12.1 (sign-off)
+     - 0 (sign-off)
+     - +8.1 (sign-off)
+     - 0
+     - 0 judged markers
+     - 14,153
+     - :doc:`clean-rebuild`

@@ -19,6 +19,10 @@ run=main_eco --release`) then ended SIGNOFF PASS with 29 checks passed, the reco
 figures within their bounds of the recorded values). The sign-off run read the files of the commit that records its figures
 in runs/signoff.csv; the layout was built from the RTL of commit 5748676, which no later commit changes.
 
+`make final RUN=main NUM_CORES=8` then rebuilt the layout from commit db1b5a0 on a new machine with an empty
+build folder, in 2 hours 44 minutes, and its sign-off ended SIGNOFF PASS with 29 checks, every recorded figure
+the same (the run record "Clean rebuild of the signed-off layout" in runs/).
+
 ## Targets and results
 
 All figures come from run `main_eco` (an ECO round on run `main`, a clean synthesis of RTL commit 5748676 to
