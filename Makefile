@@ -98,6 +98,7 @@ VIEW_SESSION = IME_FINAL=$(FINAL) IME_HANDOFF=$(abspath $(HANDOFF)) FLOW_HOME=$(
 
 handoff: $(HANDOFF_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views of $(FINAL).odb in $(HANDOFF)"
+	$${PYTHON_EXE:-python3} scripts/handoff_check.py $(HANDOFF)
 
 $(FINAL).odb:
 	@echo "handoff: no final database $@, run make gds RUN=$(RUN) first"; exit 1

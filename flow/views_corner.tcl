@@ -39,6 +39,33 @@ rename ime_views::set_driving_cell set_driving_cell
 puts "handoff: writing the $corner timing model"
 write_timing_model -library_name ime_$stem -cell_name ime $model
 
+# Give the model the die's area and supply pins
+# write_timing_model counts only the instances, so a parent would see 14,003 um2 for a 24,776 um2 footprint,
+# and it writes VDD and VSS as signal inputs, which a parent's synthesis would try to drive.
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $units / $units}]]
+set file [open $model]
+set text [read $file]
+close $file
+set edits {
+    {(cell \("ime"\) \{\s*area : )[0-9.eE+-]+} {\1@AREA@}
+    {(\n(\s*)nom_voltage\s*: ([0-9.]+);)} {\1@NL@\2voltage_map (VDD, \3);@NL@\2voltage_map (VSS, 0.0);}
+    {pin\("VDD"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}}
+        {pg_pin("VDD") {@NL@      voltage_name : VDD;@NL@      pg_type : primary_power;@NL@    }}
+    {pin\("VSS"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}}
+        {pg_pin("VSS") {@NL@      voltage_name : VSS;@NL@      pg_type : primary_ground;@NL@    }}
+}
+foreach {pattern replacement} $edits {
+    if {[regsub $pattern $text [string map [list @AREA@ $die_area @NL@ \n] $replacement] text] != 1} {
+        error "handoff: $model does not match $pattern once"
+    }
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+puts "handoff: area $die_area um2 and supply pins VDD and VSS in $model"
+
 # Check the model's ports
 # write_timing_model leaves the model loaded as library ime_ss or ime_ff, so it is checked as written.
 set cell [get_lib_cells ime_$stem/ime]

@@ -87,8 +87,36 @@ the clone has no locked limits beside it (N/A). Design, bench, coverage and muta
 through global placement, the early sign-off (lock N/A, placement, constrained, exceptions and sdc passed)
 and the floorplan check (84 passed, 0 failed).
 
+Hand-off views
+--------------
+
+``make handoff RUN=main_eco`` wrote the nine views of the rebuilt layout. Read against the netlist and the
+abstract, both timing models showed two faults. write_timing_model gives the cell the area of its instances
+(14,003.287 um2) rather than the die's 24,776.086 um2, and it writes ``VDD`` and ``VSS`` as signal inputs,
+which a parent's synthesis would treat as ports to drive. flow/views_corner.tcl now sets the area to the die's
+and rewrites the two supplies as ``pg_pin`` groups with a ``voltage_map`` at the corner's voltage (0.63 V at
+SS, 0.77 V at FF). OpenSTA and Yosys read both models back without an error, and OpenSTA gives the SS cell an
+area of 24,776.09 um2.
+
+scripts/handoff_check.py, which ``make handoff`` now runs, compares the views with one another: the LEF pins
+and their directions, both models' pins and area, the SPEF design names, the ports and clocks of the SDC,
+the macros of the power assumption, and the GDS top cell and its extent against the LEF outline. On the
+rebuilt views it passed 23 items and failed none (215 s for the whole target). On a copy with the old area
+in the SS model and ``re_valid`` cut from the LEF it failed both items and exited 1::
+
+    FAIL ime.lef signal pins match the netlist (485 of 486; missing ['re_valid'], extra [])
+    FAIL ime_ss.lib area 14003.287 um2 equals the outline's 24776.086 um2
+    handoff: 2 failed
+
+Release
+-------
+
+A release run (``signoff run signoff/ime.toml -D run=main_eco --release``) on commit 2c7c7d0, which records
+this rebuild, ended SIGNOFF PASS with 29 checks, the record check among them (20 of 20), in 801 s.
+
 Not checked
 -----------
 
 The GDS of the earlier ``main_eco`` was on the replaced machine, so the two layouts were compared by their
-figures only, not file against file.
+figures only, not file against file. The hand-off check reads the views' names, areas and outlines, not
+their delays, which only the corner check in flow/views_corner.tcl (arcs on each clock) looks at.

@@ -76,7 +76,8 @@ planned 50,000). Three changes followed, each for a report or a failing test:
   2.5 mW per macro, as the sign-off notes say.
 - The SS and FF SPEF hand-off views are the same extraction, since the platform has one set of extraction
   rules.
-- The hand-off views were read back only for their corner delays (see the run record).
+- The hand-off views are checked for their names, pins, areas and outlines (scripts/handoff_check.py) and for
+  clock arcs at each corner, but no parent design has timed the block from its timing models.
 
 ## Tools
 
@@ -99,7 +100,7 @@ placement, `signoff run --early` on the placed database and scripts/check_floorp
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `gds` | the flow stage by stage, each saving its database under build/flow/main |
 | `make signoff` | the whole sign-off, then scripts/xcheck.sh, scripts/scan_shift.sh and scripts/targets.sh |
 | `make final` | from a clean checkout: `make gds`, `make eco_spef`, `make eco`, then `make signoff` on the ECO run (`main_eco`) |
-| `make handoff` | GDS, LEF, netlist, Liberty for SS and FF, SPEF, functional SDC and the SRAM power assumption in build/handoff |
+| `make handoff` | GDS, LEF, netlist, Liberty for SS and FF, SPEF, functional SDC and the SRAM power assumption in build/handoff, then scripts/handoff_check.py on them |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
 ## What was run
