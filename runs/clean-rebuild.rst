@@ -112,7 +112,10 @@ Release
 -------
 
 A release run (``signoff run signoff/ime.toml -D run=main_eco --release``) on commit 2c7c7d0, which records
-this rebuild, ended SIGNOFF PASS with 29 checks, the record check among them (20 of 20), in 801 s.
+this rebuild, ended SIGNOFF PASS with 29 checks, the record check among them (20 of 20), in 801 s. The
+hand-off edits above were being made in the work tree while it ran, so the release run was repeated on commit
+f45ed7a with a clean tree. It ended the same way (29 passed, record 20 of 20) in 904 s, and .ci/run on a fresh
+clone of that commit passed in 1,197 s.
 
 Not checked
 -----------

@@ -21,7 +21,8 @@ in runs/signoff.csv; the layout was built from the RTL of commit 5748676, which 
 
 `make final RUN=main NUM_CORES=8` then rebuilt the layout from commit db1b5a0 on a new machine with an empty
 build folder, in 2 hours 44 minutes, and its sign-off ended SIGNOFF PASS with 29 checks, every recorded figure
-the same (the run record "Clean rebuild of the signed-off layout" in runs/).
+the same (the run record "Clean rebuild of the signed-off layout" in runs/). A release run on commit f45ed7a
+ended SIGNOFF PASS with 29 checks.
 
 ## Targets and results
 
