@@ -1,7 +1,7 @@
 // Accumulator sets and snapshots
 
 module ime_accum #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                clk,
   input  logic                rst,

@@ -1,7 +1,7 @@
 // RE input stage
 
 module ime_re_in #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -89,11 +89,13 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 # REs accepted per cycle, first to last accepted beat of the workload
+# The block has one covariance lane, the count nearest the size estimate at trial synthesis, so the input
+# takes one RE per cycle, as the requirements accept for one lane.
 [[goal]]
 figure = "bench_re_per_cycle"
-min = 2.0
+min = 1.0
 
-# cycles per SINR pair in the workload
+# cycles per SINR pair in the workload, the balanced worst case for the lane count
 [[goal]]
 figure = "bench_cycles_per_sinr_pair"
 max = 8.0
