@@ -159,3 +159,13 @@ figure or the run did not reach it.
      - 0 judged markers
      - 14,153
      - :doc:`clean-rebuild`
+   * - ``main``
+     - a067131 (``LANES`` = 1, frozen)
+     - synthesis, 71,156 cells, outline 181.44 x 120.96 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,200
+     - :doc:`one-lane`

@@ -110,8 +110,8 @@ output_pct = [0, 40]
 # a 16 um pad, three points a strap (scripts/power_sources.tcl on the floorplan; run it again when the outline
 # changes).
 [power]
-sources.VDD = [["M9", 31.860, 17.000], ["M9", 31.860, 25.000], ["M9", 31.860, 33.000], ["M9", 25.380, 17.000], ["M9", 25.380, 25.000], ["M9", 25.380, 33.000], ["M9", 18.900, 17.000], ["M9", 18.900, 25.000], ["M9", 18.900, 33.000], ["M9", 31.860, 67.000], ["M9", 31.860, 75.000], ["M9", 31.860, 83.000], ["M9", 25.380, 67.000], ["M9", 25.380, 75.000], ["M9", 25.380, 83.000], ["M9", 18.900, 67.000], ["M9", 18.900, 75.000], ["M9", 18.900, 83.000], ["M9", 31.860, 117.000], ["M9", 31.860, 125.000], ["M9", 25.380, 117.000], ["M9", 25.380, 125.000], ["M9", 18.900, 117.000], ["M9", 18.900, 125.000], ["M9", 77.220, 17.000], ["M9", 77.220, 25.000], ["M9", 77.220, 33.000], ["M9", 70.740, 17.000], ["M9", 70.740, 25.000], ["M9", 70.740, 33.000], ["M9", 77.220, 67.000], ["M9", 77.220, 75.000], ["M9", 77.220, 83.000], ["M9", 70.740, 67.000], ["M9", 70.740, 75.000], ["M9", 70.740, 83.000], ["M9", 77.220, 117.000], ["M9", 77.220, 125.000], ["M9", 70.740, 117.000], ["M9", 70.740, 125.000], ["M9", 129.060, 17.000], ["M9", 129.060, 25.000], ["M9", 129.060, 33.000], ["M9", 122.580, 17.000], ["M9", 122.580, 25.000], ["M9", 122.580, 33.000], ["M9", 129.060, 67.000], ["M9", 129.060, 75.000], ["M9", 129.060, 83.000], ["M9", 122.580, 67.000], ["M9", 122.580, 75.000], ["M9", 122.580, 83.000], ["M9", 129.060, 117.000], ["M9", 129.060, 125.000], ["M9", 122.580, 117.000], ["M9", 122.580, 125.000], ["M9", 180.900, 17.000], ["M9", 180.900, 25.000], ["M9", 180.900, 33.000], ["M9", 174.420, 17.000], ["M9", 174.420, 25.000], ["M9", 174.420, 33.000], ["M9", 167.940, 17.000], ["M9", 167.940, 25.000], ["M9", 167.940, 33.000], ["M9", 180.900, 67.000], ["M9", 180.900, 75.000], ["M9", 180.900, 83.000], ["M9", 174.420, 67.000], ["M9", 174.420, 75.000], ["M9", 174.420, 83.000], ["M9", 167.940, 67.000], ["M9", 167.940, 75.000], ["M9", 167.940, 83.000], ["M9", 180.900, 117.000], ["M9", 180.900, 125.000], ["M9", 174.420, 117.000], ["M9", 174.420, 125.000], ["M9", 167.940, 117.000], ["M9", 167.940, 125.000]]
-sources.VSS = [["M9", 54.540, 17.000], ["M9", 54.540, 25.000], ["M9", 54.540, 33.000], ["M9", 48.060, 17.000], ["M9", 48.060, 25.000], ["M9", 48.060, 33.000], ["M9", 54.540, 67.000], ["M9", 54.540, 75.000], ["M9", 54.540, 83.000], ["M9", 48.060, 67.000], ["M9", 48.060, 75.000], ["M9", 48.060, 83.000], ["M9", 54.540, 117.000], ["M9", 54.540, 125.000], ["M9", 48.060, 117.000], ["M9", 48.060, 125.000], ["M9", 106.380, 17.000], ["M9", 106.380, 25.000], ["M9", 106.380, 33.000], ["M9", 99.900, 17.000], ["M9", 99.900, 25.000], ["M9", 99.900, 33.000], ["M9", 93.420, 17.000], ["M9", 93.420, 25.000], ["M9", 93.420, 33.000], ["M9", 106.380, 67.000], ["M9", 106.380, 75.000], ["M9", 106.380, 83.000], ["M9", 99.900, 67.000], ["M9", 99.900, 75.000], ["M9", 99.900, 83.000], ["M9", 93.420, 67.000], ["M9", 93.420, 75.000], ["M9", 93.420, 83.000], ["M9", 106.380, 117.000], ["M9", 106.380, 125.000], ["M9", 99.900, 117.000], ["M9", 99.900, 125.000], ["M9", 93.420, 117.000], ["M9", 93.420, 125.000], ["M9", 151.740, 17.000], ["M9", 151.740, 25.000], ["M9", 151.740, 33.000], ["M9", 145.260, 17.000], ["M9", 145.260, 25.000], ["M9", 145.260, 33.000], ["M9", 151.740, 67.000], ["M9", 151.740, 75.000], ["M9", 151.740, 83.000], ["M9", 145.260, 67.000], ["M9", 145.260, 75.000], ["M9", 145.260, 83.000], ["M9", 151.740, 117.000], ["M9", 151.740, 125.000], ["M9", 145.260, 117.000], ["M9", 145.260, 125.000]]
+sources.VDD = [["M9", 31.860, 17.000], ["M9", 31.860, 25.000], ["M9", 31.860, 33.000], ["M9", 25.380, 17.000], ["M9", 25.380, 25.000], ["M9", 25.380, 33.000], ["M9", 18.900, 17.000], ["M9", 18.900, 25.000], ["M9", 18.900, 33.000], ["M9", 31.860, 67.000], ["M9", 31.860, 75.000], ["M9", 31.860, 83.000], ["M9", 25.380, 67.000], ["M9", 25.380, 75.000], ["M9", 25.380, 83.000], ["M9", 18.900, 67.000], ["M9", 18.900, 75.000], ["M9", 18.900, 83.000], ["M9", 77.220, 17.000], ["M9", 77.220, 25.000], ["M9", 77.220, 33.000], ["M9", 70.740, 17.000], ["M9", 70.740, 25.000], ["M9", 70.740, 33.000], ["M9", 77.220, 67.000], ["M9", 77.220, 75.000], ["M9", 77.220, 83.000], ["M9", 70.740, 67.000], ["M9", 70.740, 75.000], ["M9", 70.740, 83.000], ["M9", 129.060, 17.000], ["M9", 129.060, 25.000], ["M9", 129.060, 33.000], ["M9", 122.580, 17.000], ["M9", 122.580, 25.000], ["M9", 122.580, 33.000], ["M9", 129.060, 67.000], ["M9", 129.060, 75.000], ["M9", 129.060, 83.000], ["M9", 122.580, 67.000], ["M9", 122.580, 75.000], ["M9", 122.580, 83.000], ["M9", 174.420, 17.000], ["M9", 174.420, 25.000], ["M9", 174.420, 33.000], ["M9", 167.940, 17.000], ["M9", 167.940, 25.000], ["M9", 167.940, 33.000], ["M9", 174.420, 67.000], ["M9", 174.420, 75.000], ["M9", 174.420, 83.000], ["M9", 167.940, 67.000], ["M9", 167.940, 75.000], ["M9", 167.940, 83.000]]
+sources.VSS = [["M9", 54.540, 17.000], ["M9", 54.540, 25.000], ["M9", 54.540, 33.000], ["M9", 48.060, 17.000], ["M9", 48.060, 25.000], ["M9", 48.060, 33.000], ["M9", 54.540, 67.000], ["M9", 54.540, 75.000], ["M9", 54.540, 83.000], ["M9", 48.060, 67.000], ["M9", 48.060, 75.000], ["M9", 48.060, 83.000], ["M9", 106.380, 17.000], ["M9", 106.380, 25.000], ["M9", 106.380, 33.000], ["M9", 99.900, 17.000], ["M9", 99.900, 25.000], ["M9", 99.900, 33.000], ["M9", 93.420, 17.000], ["M9", 93.420, 25.000], ["M9", 93.420, 33.000], ["M9", 106.380, 67.000], ["M9", 106.380, 75.000], ["M9", 106.380, 83.000], ["M9", 99.900, 67.000], ["M9", 99.900, 75.000], ["M9", 99.900, 83.000], ["M9", 93.420, 67.000], ["M9", 93.420, 75.000], ["M9", 93.420, 83.000], ["M9", 151.740, 17.000], ["M9", 151.740, 25.000], ["M9", 151.740, 33.000], ["M9", 145.260, 17.000], ["M9", 145.260, 25.000], ["M9", 145.260, 33.000], ["M9", 151.740, 67.000], ["M9", 151.740, 75.000], ["M9", 151.740, 83.000], ["M9", 145.260, 67.000], ["M9", 145.260, 75.000], ["M9", 145.260, 83.000]]
 
 # Unread register data bits
 [[allow]]

@@ -24,6 +24,14 @@ build folder, in 2 hours 44 minutes, and its sign-off ended SIGNOFF PASS with 29
 the same (the run record "Clean rebuild of the signed-off layout" in runs/). A release run on commit f45ed7a
 ended SIGNOFF PASS with 29 checks.
 
+## One lane
+
+The block now has one covariance lane (`LANES` = 1), the count nearer the size estimate at trial synthesis,
+and takes one RE per cycle. The RTL was frozen for it at commit a067131, and flow/outline.mk holds the outline
+derived from that netlist: a 181.44 x 120.96 um die (21,947 um2) and a 179.28 x 118.80 um core (the run record
+"One lane: freeze, outline and layout" in runs/). The figures in the table below are still those of the
+two-lane layout `main_eco` until the one-lane layout is signed off.
+
 ## Targets and results
 
 All figures come from run `main_eco` (an ECO round on run `main`, a clean synthesis of RTL commit 5748676 to
@@ -44,7 +52,7 @@ describes the runs, and runs/signoff.csv holds the recorded figures.
 | Cells | at most 100,000 | 82,968 at synthesis | signoff size |
 | SLVT share | at most 35% | 21.2% | scripts/targets.sh |
 | Starting utilization | 56% | 55.9% | scripts/targets.sh |
-| Outline | 3:2 | 192.78 x 128.52 um die, 190.62 x 126.36 um core | flow/outline.mk |
+| Outline | 3:2 | 181.44 x 120.96 um die, 179.28 x 118.80 um core (one lane, from RTL freeze a067131) | flow/outline.mk |
 | Gate-level simulation, synthesized and final netlist | all runs | 24 of 24 | signoff gatesim |
 | Equivalence with the synthesized netlist, crossings, clocks, constraints | pass | pass | signoff |
 | Final netlist against the RTL | pass | pass; 9,192 of 9,400 registers proved, no difference in 64 random runs | signoff rtl |
