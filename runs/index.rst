@@ -169,3 +169,13 @@ figure or the run did not reach it.
      - \-
      - 11,200
      - :doc:`one-lane`
+   * - ``size_lanes2``
+     - a067131 with ``LANES`` = 2, a copy outside the repository
+     - synthesis, 82,976 cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,747
+     - :doc:`size-by-unit`
