@@ -372,15 +372,25 @@ class Case:
 # Cases
 
 def case_workload():
-    case = Case("workload", 1, "balanced worst case: 4 CSI-IM processes, 4-PRB subbands, one burst")
+    case = Case("workload", 1, "balanced worst case for one lane: 4 NZP processes, 4-PRB subbands of 25 PRBs, "
+                "four bursts")
     processes = []
     for process in range(4):
-        processes.append(Process(nzp_id=10 + process, k=2, shift=5, shift_last=5, im=True,
-                                 im_subcarriers=(process, process + 6)))
-    case.configure(0, Carrier(56, l_im=9, neighbors=((101, 1), (205, 1)), processes=processes, size=4))
-    interference = Interference(case.rng)
-    estimates = case.estimates(0)
-    case.burst(0, 4, estimates, lambda p, sb, q, key: interference.sample((p, sb)))
+        processes.append(Process(nzp_id=10 + process, l_nzp=(5, 9, 12, 9)[process], k=2, shift=4, shift_last=2,
+                                 nzp=True, nzp_subcarrier=(1, 4, 7, 10)[process]))
+    case.configure(0, Carrier(25, l_im=9, neighbors=((101, 1), (205, 1)), processes=processes))
+    for subframe in range(4):
+        interference = Interference(case.rng)
+        case.burst(0, subframe, case.estimates(0),
+                   lambda p, sb, q, key, source=interference: source.sample((p, sb)))
+
+    # Check the balance: four beats of every process in every full subband
+    for subband in range(6):
+        for process in range(4):
+            count = sum(1 for beat in case.beats
+                        if (beat["burst"], beat["subband"], beat["process"]) == (0, subband, process))
+            if count != 4:
+                sys.exit(f"gen_cases: workload: process {process} has {count} beats in subband {subband}")
     return case
 
 
