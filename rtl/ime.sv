@@ -150,6 +150,7 @@ module ime #(
   // slots and snapshots
   logic          slot_valid;
   logic          slot_add;
+  logic          slot_first;
   logic          slot_start;
   logic          slot_close;
   logic          slot_end;
@@ -295,6 +296,7 @@ module ime #(
     .lane_re         (lane_re),
     .slot_valid      (slot_valid),
     .slot_add        (slot_add),
+    .slot_first      (slot_first),
     .slot_start      (slot_start),
     .slot_close      (slot_close),
     .slot_end        (slot_end),
@@ -439,6 +441,7 @@ module ime #(
     .scan_en       (scan_en),
     .slot_valid    (slot_valid),
     .slot_add      (slot_add),
+    .slot_first    (slot_first),
     .slot_start    (slot_start),
     .slot_close    (slot_close),
     .slot_end      (slot_end),

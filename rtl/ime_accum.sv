@@ -10,6 +10,7 @@ module ime_accum #(
   // slot control at s2
   input  logic                slot_valid,
   input  logic                slot_add,
+  input  logic                slot_first,
   input  logic                slot_start,
   input  logic                slot_close,
   input  logic                slot_end,
@@ -38,6 +39,7 @@ module ime_accum #(
 
   typedef struct packed {
     logic       add;
+    logic       first;
     logic       start;
     logic       close;
     logic       finish;
@@ -67,6 +69,7 @@ module ime_accum #(
   logic [3:0]          sum_operand;
   logic signed [29:0]  lane_total [4];
   logic signed [29:0]  sum_value [4];
+  logic                sum_start;
 
   // accumulate loop
   logic signed [35:0]  accumulator [4][4];
@@ -107,7 +110,7 @@ module ime_accum #(
   );
 
   // Delay the slot control to meet the lane sums
-  assign slot_in = '{slot_add, slot_start, slot_close, slot_end, slot_process, slot_subband};
+  assign slot_in = '{slot_add, slot_first, slot_start, slot_close, slot_end, slot_process, slot_subband};
 
   always_ff @(posedge unit_clock) begin
     if (rst) begin
@@ -128,12 +131,30 @@ module ime_accum #(
   end
 
   // Sum the lanes
+  // With one lane a beat's two REs come in two slots. The first RE's products wait here for the second, so
+  // that the set takes the beat's sum and saturates once, as with two lanes. The first slot writes no set,
+  // and its start goes with the sum.
   if (LANES == 1) begin : g_one_lane
-    assign lane_total[0] = 30'(lane_r11[0]);
-    assign lane_total[1] = 30'(lane_r22[0]);
-    assign lane_total[2] = 30'(lane_rr12[0]);
-    assign lane_total[3] = 30'(lane_ri12[0]);
+    logic signed [28:0] first_value [4];
+    logic               first_start;
+
+    always_ff @(posedge unit_clock) begin
+      if (valid_c5 && slot_c5.first) begin
+        first_value[0] <= lane_r11[0];
+        first_value[1] <= lane_r22[0];
+        first_value[2] <= lane_rr12[0];
+        first_value[3] <= lane_ri12[0];
+        first_start <= slot_c5.start;
+      end
+    end
+
+    assign lane_total[0] = 30'(first_value[0]) + 30'(lane_r11[0]);
+    assign lane_total[1] = 30'(first_value[1]) + 30'(lane_r22[0]);
+    assign lane_total[2] = 30'(first_value[2]) + 30'(lane_rr12[0]);
+    assign lane_total[3] = 30'(first_value[3]) + 30'(lane_ri12[0]);
+    assign sum_start = first_start;
   end else begin : g_two_lanes
+    assign sum_start = slot_c5.start;
     assign lane_total[0] = 30'(lane_r11[0]) + 30'(lane_r11[1]);
     assign lane_total[1] = 30'(lane_r22[0]) + 30'(lane_r22[1]);
     assign lane_total[2] = 30'(lane_rr12[0]) + 30'(lane_rr12[1]);
@@ -155,8 +176,8 @@ module ime_accum #(
     sum_finish <= slot_c5.finish;
     sum_process <= slot_c5.process;
     sum_subband <= slot_c5.subband;
-    sum_write <= (valid_c5 && slot_c5.add) ? (4'b0001 << slot_c5.process) : 4'b0000;
-    sum_operand <= slot_c5.start ? 4'b0000 : (4'b0001 << slot_c5.process);
+    sum_write <= (valid_c5 && slot_c5.add && !slot_c5.first) ? (4'b0001 << slot_c5.process) : 4'b0000;
+    sum_operand <= sum_start ? 4'b0000 : (4'b0001 << slot_c5.process);
   end
 
   // Add into the process's set and saturate

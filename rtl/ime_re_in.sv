@@ -67,6 +67,7 @@ module ime_re_in #(
   // slot control at s2
   output logic        slot_valid,
   output logic        slot_add,
+  output logic        slot_first,
   output logic        slot_start,
   output logic        slot_close,
   output logic        slot_end,
@@ -138,6 +139,7 @@ module ime_re_in #(
   // stage s1
   logic        s1_valid;
   logic        s1_add;
+  logic        s1_first;
   logic        s1_start;
   logic        s1_close;
   logic        s1_end;
@@ -369,6 +371,7 @@ module ime_re_in #(
 
   always_ff @(posedge unit_clock) begin
     s1_add <= take_process || second_half;
+    s1_first <= LANES == 1 && take_process;
     s1_start <= take_process && (!open_sets[beat_process] || own_close);
     s1_close <= take_process && own_close;
     s1_end <= beat_end && (take_error || (LANES == 1 ? second_half : take_process));
@@ -399,6 +402,7 @@ module ime_re_in #(
 
   always_ff @(posedge unit_clock) begin
     slot_add <= s1_add;
+    slot_first <= s1_first;
     slot_start <= s1_start;
     slot_close <= s1_close;
     slot_end <= s1_end;
