@@ -120,6 +120,13 @@ $(HANDOFF)/ime_%.lib $(HANDOFF)/ime_%.spef: $(FINAL).odb $(SDC) $(VIEWS) flow/vi
 $(HANDOFF)/ime_func.sdc: $(HANDOFF)/ime_ss.spef $(HANDOFF)/ime_ff.spef $(SDC) flow/views.tcl flow/views_sdc.tcl
 	$(VIEW_SESSION) flow/views_sdc.tcl
 
+# Placement and routing pictures of the final database
+# The script reads the database as it stands and fails if it is missing, so that make does not start the flow.
+.PHONY: pictures
+pictures:
+	$${PYTHON_EXE:-python3} scripts/picture.py $(RESULTS)/6_final.odb --scratch build/pictures/$(RUN) \
+		--placement doc/images/placement.png --routing doc/images/routing.png
+
 # ECO round on the routed database
 # The round reads the run's routed database with sign-off's SPEF of it (ECO_SPEF, the parasitics folder of a
 # sign-off run on that run), applies ECO_EDITS, and writes the result as the routed database of the run
@@ -172,6 +179,7 @@ signoff: $(SIGNOFF_NEEDS) $(VIEWS)
 	scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
 	scripts/targets.sh $(RESULTS)/6_final.odb || status=1; \
+	scripts/exceptions.sh $(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 	$(MAKE) check RUN=$(patsubst %_eco,%,$(RUN))
 
