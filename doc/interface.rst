@@ -213,6 +213,13 @@ takes each beat and sorts it by the first rule that applies.
    The beat's REs are dropped and the beat is counted in ERRORS[15:0]. Its end of burst still acts.
 3. Otherwise the beat is processed.
 
+The block has one covariance lane (``LANES`` = 1), so it takes one RE per cycle. A beat taken at the port goes
+into an input register, or into a skid register behind it while the input register is busy, and ``re_ready`` is
+1 only in cycles in which the skid register is empty. A processed beat keeps the input register for two cycles,
+and a dropped or protocol-error beat for one. So when you offer processed beats in every cycle to an empty input
+and none waits, the block takes the first two in consecutive cycles and each later one two cycles after the one
+before. With two lanes it would take a processed beat in every cycle.
+
 A beat can also wait at the input with ``re_ready`` low, which never changes a result. Any beat that matches
 waits while the free snapshot credits are fewer than the sets that it closes. A beat to be processed also waits
 while the serving line of its subband is not yet loaded, and while the sequence generator is not yet at its PRB.
@@ -422,11 +429,20 @@ cycles before you read the final counts.
 Shadow copy
 -----------
 
-A write to a CARRIER, NBR0, NBR1 or PROC register sets the pending bit (STATUS[11]). The compute domain requests
-a copy of all configuration registers when the buffer is OPEN, no write of the next set has been accepted, the
-synchronized pending bit is 1, and no copy is in flight. While a copy is in flight ``ce_ready`` is 0, so the first
-write of a set never meets a half-done copy. The configuration domain holds the registers stable from the moment
-it sees the request until it sees the request fall, and the pending bit clears when the copy is acknowledged.
+A write to a CARRIER, NBR0, NBR1 or PROC register, or a configuration reset, sets the pending bit (STATUS[11]).
+The compute domain requests a copy of all configuration registers when the buffer is OPEN, no write of the next
+set has been accepted, the synchronized pending bit is 1, and no copy is in flight. While a copy is in flight
+``ce_ready`` is 0, so the first write of a set never meets a half-done copy. The configuration domain holds the
+registers stable from the moment it sees the request until it sees the request fall.
+
+The configuration domain acknowledges the copy at the first ``cfg_clk`` edge at which it sees the request while
+it is out of reset, and the pending bit clears at that same edge. A register write cannot set the bit again at
+that edge, because writes to these registers are held while a copy is requested. A configuration reset holds
+the acknowledge low and the pending bit at 1. A request that the configuration domain has seen by the end of the
+reset is therefore acknowledged at the first edge after the reset, which is the 3rd ``cfg_clk`` edge after
+``cfg_rst_n`` rises (with ``test_mode`` at 0), and the pending bit clears there. That is also the first edge at
+which the port samples ``cfg_req``, so a STATUS read whose request is high at that edge is acknowledged at the
+next edge and gives STATUS[11] at 0.
 
 A set uses the shadow as it stands at its first accepted write. A register write that arrives later takes effect
 from the next set. If a write must apply to the next set, write it while the buffer is OPEN and wait until
@@ -485,7 +501,11 @@ through. Every flip-flop takes its reset through its data input, so in scan test
        start. Estimate writes are then discarded until a ``ce_first`` write.
      - The compute domain keeps running with its shadow. The next copy brings the reset values, so you
        program the registers again before the next set. The copied fields of STATUS, DROPS and ERRORS read 0
-       until the next status copy completes, and STATUS[11] reads 1.
+       until the next status copy completes. The reset sets STATUS[11] to 1, and the bit clears when the
+       configuration domain acknowledges the next shadow copy. The compute domain requests that copy while
+       the buffer is OPEN and before the first write of a set. If the request has reached the configuration
+       domain before the reset ends, the bit clears at the first ``cfg_clk`` edge after the reset, and the
+       first read after the reset gives STATUS[11] at 0. Otherwise STATUS[11] reads 1 until that copy.
 
 The minimum length covers the two synchronizer flip-flops, the clock gates, which the synchronized reset opens
 one edge after it acts, and the clearing of every reset flip-flop. The handshakes between the domains need no
@@ -565,9 +585,11 @@ Where requests meet
    * - Compute reset while a pair is half presented
      - ``rpt_valid`` falls and the second record is lost with the queue.
    * - Configuration reset during a shadow copy
-     - The copy completes with old values, reset values or a mix of both. The reset sets the pending bit, so
-       the next copy replaces the shadow. Program the registers again and wait until STATUS[11] reads 0 before
-       you start the next set.
+     - If the configuration domain has not acknowledged the copy when the reset starts to act, it
+       acknowledges it at the first ``cfg_clk`` edge after the reset. The copy then brings the reset values,
+       and the pending bit clears at that edge. Otherwise the copy completes with old values, reset values or
+       a mix of both, the reset leaves the pending bit at 1, and the next copy replaces the shadow. In either
+       case program the registers again and wait until STATUS[11] reads 0 before you start the next set.
    * - Configuration reset during a command
      - The handshake completes through its 4-phase protocol. A command already seen by the compute domain is
        performed. STATUS[4] stays 1, and a new COMMAND write is held, until the handshake is back at rest.

@@ -9,7 +9,7 @@ is filtered over subframes, and together with the serving channel it gives the S
 ports in dB. One engine serves all four carriers. It runs in a burst after each CSI-RS subframe and is
 clock-gated the rest of the time.
 
-The block is built flat in ASAP7 as the module ``ime``, with about 84,000 standard cells and eight SRAM macros.
+The block is built flat in ASAP7 as the module ``ime``, with about 71,000 standard cells and eight SRAM macros.
 Its ports, registers and the outcome wherever two requests meet are specified in the Khulna-IME interface
 specification. The testbench and the reference model are written from the two documents together.
 
@@ -21,8 +21,9 @@ You program each carrier and CSI process through the register port (``cfg_``) on
 Before a carrier's burst, the channel estimator writes that carrier's estimate set through the estimate port
 (``ce_``). The set holds the channel of up to two colliding neighbor cells per PRB, and the serving channel of
 both CSI-RS ports per process and subband. The FFT then streams the carrier's measurement REs of one subframe
-through the RE port (``re_``), two REs per cycle. For each subband and process the block sends a pair of 32-bit
-records through the report port (``rpt_``), one record for each serving port.
+through the RE port (``re_``) in beats of two REs, and the block takes one RE per cycle. For each subband and
+process the block sends a pair of 32-bit records through the report port (``rpt_``), one record for each serving
+port.
 
 The engine runs after the CSI-RS subframe has been received, so the order of REs is the engine's to define. A
 burst holds one carrier's CSI-IM and NZP REs of one subframe. Its beats come in ascending PRB order, and all
@@ -37,8 +38,10 @@ Data flow
 ---------
 
 A beat flows from the west edge to the east edge through the units below. Each unit is one module in one file.
-The only size parameter is ``LANES``, the number of covariance lanes. It is 2, which the throughput goals need,
-and 1 is allowed. With one lane the input stage takes each beat in two cycles.
+The only size parameter is ``LANES``, the number of covariance lanes, which may be 1 or 2. The block is built with
+1, the count nearer the size estimate (Cells and flip-flops). With one lane the input stage keeps a processed beat
+for two cycles and sends RE 0 to the lane in the first and RE 1 in the second, so it takes one RE per cycle. With
+two lanes it would send both REs at once and take a beat in every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +50,8 @@ and 1 is allowed. With one lane the input stage takes each beat in two cycles.
    * - Module
      - Function
    * - ``ime_re_in``
-     - Skid register at the west edge, tag decode, beat checks, set-close decisions and snapshot credits.
+     - Input and skid registers at the west edge, tag decode, beat checks, set-close decisions, snapshot credits,
+       and with one lane the split of each beat into its two REs.
    * - ``ime_gold``
      - QPSK Gold sequences of the two neighbor cells' CRS and of each process's NZP CSI-RS. It keeps one x2
        state for each source and measurement symbol, and steps all of them together as the PRB advances.
@@ -81,9 +85,9 @@ For a CSI-IM beat the input stage reads both neighbor estimate macros at the bea
 gives the neighbor CRS values at that PRB for each RE's symbol. For an NZP beat the serving line of the beat's
 process and subband gives both port vectors, and the sequence unit gives the process's CSI-RS pilot. Each lane
 reconstructs the known signal of its RE, subtracts it, and forms the products of the two-antenna residual. The
-accumulate stage adds the lane sum into the set of the beat's process. That is the loop that sets the clock. The
-process-select mux, the 36-bit add and the saturation lie between the same flip-flops, and no stage may be
-inserted into it.
+one lane of the block does this for RE 0 and then for RE 1 of the beat. The accumulate stage adds the lane sum
+into the set of the beat's process. That is the loop that sets the clock. The process-select mux, the 36-bit add
+and the saturation lie between the same flip-flops, and no stage may be inserted into it.
 
 A set closes when a beat of its process arrives for another subband, or at the end of the burst. The closed
 value moves to a snapshot register in the same cycle, and the new beat starts a fresh sum. The filter sequencer
@@ -102,8 +106,8 @@ stalls, and nothing is dropped.
 Pipeline
 --------
 
-The beat pipeline runs on the compute clock. Cycles count from the cycle in which the skid register holds the
-beat.
+The beat pipeline runs on the compute clock. Cycles count from the cycle at whose end the port takes the beat,
+for a beat that finds the input register free.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +118,13 @@ beat.
      - Work
    * - c0
      - ``ime_re_in``
-     - The skid register holds the beat.
+     - ``re_valid`` and ``re_ready`` are 1. The beat enters the input register at the end of the cycle, or the
+       skid register behind it while the input register still holds the previous beat.
    * - c1
      - ``ime_re_in``
-     - Decides drop, error, process or stall. Issues the neighbor macro reads at the PRB, looks up the pilots
-       (combinational from the sequence states) and selects the serving line. Registers all of it into s1.
+     - The input register holds the beat. Decides drop, error, process or stall. Issues the neighbor macro reads
+       at the PRB, looks up the pilots (combinational from the sequence states) and selects the serving line.
+       Registers all of it into s1.
    * - c2
      - ``ime_ce_buf``
      - The neighbor macro data is valid and is registered with s1 into s2.
@@ -141,6 +147,15 @@ beat.
 The close flags (close the own set before adding, and at the end of a burst close every set after adding) are
 decided in c1 and travel with the beat. After an end-of-burst beat, ``ime_accum`` closes the remaining open sets
 one per cycle in process order 0 to 3.
+
+With one lane a processed beat stays in c1 for two cycles. RE 0 (``re_data[47:0]``) passes into s1 at the end
+of the first cycle and RE 1 at the end of the second, and each RE then goes through c2 to c5 on its own, one
+cycle behind the other. In c6 the accumulate stage holds RE 0's products until RE 1's arrive and registers
+their sum as the lane sum, so c7 adds the beat into its set in one step and a set saturates once per beat, as
+with two lanes. The close of the process's previous set travels with RE 0, and the end of burst with
+RE 1. A beat that must wait stays in c1 in its first cycle until it can be processed. A dropped or
+protocol-error beat leaves the input register after one cycle. The next beat enters the input register at the
+end of the beat's last cycle in c1, from the skid register if that holds one.
 
 
 Carrier sequence
@@ -475,8 +490,8 @@ Floorplan
 
 The die is a 3:2 rectangle at 56% starting utilization, counting the synthesized cells, with every flip-flop at
 the size of its scan flip-flop, and the macros over the core. ``make outline`` runs ``flow/outline.tcl`` on the
-synthesized netlist, and it writes the outline that the flow reads. The present outline is a die of
-192.78 x 128.52 um with a core of 190.62 x 126.36 um inside a 1.08 um margin, and it is derived under Sizes and
+synthesized netlist, and it writes the outline that the flow reads. The outline is a die of 181.44 x 120.96 um
+with a core of 179.28 x 118.80 um inside a 1.08 um margin, derived from the one-lane netlist under Sizes and
 margins. The outline is set by the modem's die cost and is fixed at RTL freeze.
 
 .. code-block:: text
@@ -581,8 +596,9 @@ Where two macros stand back to back, two halos of 1.08 um keep them apart.
      - 183.3 to 191.7
      - At the north-east corner, above the ``rpt_`` pins
 
-``flow/floorplan.tcl`` places the macros in three steps, and the positions above are those of the present
-outline. The report RAM goes first, into the north-east corner with its pins facing west into its own channel.
+``flow/floorplan.tcl`` places the macros in three steps. The x positions in the table were placed on the
+two-lane outline (a core 190.62 um wide), and the same steps place the macros again on the present, narrower
+core. The report RAM goes first, into the north-east corner with its pins facing west into its own channel.
 The filter-state macros follow as a row that ends one channel west of the report RAM, which puts them in the
 east half of the die with the filter datapath below their channels. The estimate macros form a row centred a
 quarter of the core's width from its west side, above the residual stage that they feed.
@@ -632,8 +648,8 @@ south band. Flip-flops and clock buffers are LVT.
 Sizes and margins
 =================
 
-The figures below are the plan's, except the outline and the cell counts, which come from synthesis. Those
-marked as estimates are replaced by measured ones at RTL freeze.
+The figures below are the plan's, except the outline and the cell counts, which come from synthesis, and the
+measured throughput. Those marked as estimates are replaced by measured ones at RTL freeze.
 
 Accumulate loop
 ---------------
@@ -742,15 +758,27 @@ Issues are at least 8 cycles apart, so no entry is read while its write is pendi
 Throughput
 ----------
 
-With two lanes a beat of two REs is taken every cycle, so the input sustains 2 REs per cycle. The balanced worst
-case is four processes with 8 beats each per subband (a 4-RE CSI-IM resource, two beats per process per PRB,
-4-PRB subbands). Its 32 beats per subband close four sets, one every 8 cycles, which is exactly the filter and
-SINR rate of one pair every 8 cycles. This case is the workload that measures both figures.
+With one lane the input keeps each processed beat for two cycles, so it sustains one RE per cycle. Offered a
+beat in every cycle, it takes the first two in consecutive cycles, the second into the skid register, and
+every later one two cycles after the one before. The throughput goals for one lane are at least 1.0 RE per
+cycle and at most 8 cycles per SINR pair.
 
-Within that case the four closes of a subband come within 8 cycles of each other, so at most four snapshots
-wait. One beat closes at most five sets (its own set of the previous subband, and then every open set at the
-end of the burst), and six snapshot registers cover that with one to spare. The report queue holds 256 records,
-or 128 pairs. With ``LANES`` = 1 the input takes one RE per cycle.
+The balanced worst case for one lane is four processes, each with a 2-port NZP CSI-RS resource (one CDM pair,
+so one beat per process per PRB) on 4-PRB subbands, as on a 25-PRB carrier. Its 16 beats per subband take 32
+cycles and close four sets, one every 8 cycles, which is exactly the filter and SINR rate of one pair every 8
+cycles. This case is the workload that measures both figures. In it the testbench measured 1.0101 RE per cycle
+and 8.0000 cycles per pair. Each burst of 100 beats takes 198 cycles from the first beat to the last, because
+the skid register takes the second beat in the cycle after the first, and the steady rate is exactly 1.0 RE
+per cycle.
+
+Two lanes would take a beat in every cycle, 2 REs per cycle. Their balanced worst case is four processes with
+8 beats each per subband (a 4-RE CSI-IM resource, two beats per process per PRB, 4-PRB subbands), whose 32
+beats per subband close four sets, one every 8 cycles.
+
+In both cases the four closes of a subband come within 8 cycles of each other, so at most four snapshots wait.
+One beat closes at most five sets (its own set of the previous subband, and then every open set at the end of
+the burst), and six snapshot registers cover that with one to spare. The report queue holds 256 records, or 128
+pairs.
 
 Each snapshot needs at most four reads of ``u_ce_srv``, two for the line fetch of its process's next subband and
 two for the SINR stage. Snapshots are issued at least 8 cycles apart, so the single read port has room. Where line
@@ -760,49 +788,57 @@ result.
 Outline
 -------
 
-The outline comes from the synthesized netlist of run ``main``, with ``LANES`` at 2, and is derived again from
-the synthesized area at RTL freeze and then fixed. ``flow/outline.tcl`` sums about 11,070 um2 of standard cells,
-with each of the 9,229 flip-flops counted at the size of its scan flip-flop, and 2,317 um2 of macros (seven
-macros of 8.36 x 33.6 um and one of 8.36 x 42.0 um). At 56% utilization they need 23,910 um2 of core. The script
-grows a 3:2 die in steps of two rows (1.08 um) around a 1.08 um margin until the core holds that area. This gives
-a die of 192.78 x 128.52 um and a core of 190.62 x 126.36 um (24,087 um2, 55.6% used). The plan's estimate of about
-6,900 um2 of cells had given a core near 157 x 105 um.
+The outline was derived at RTL freeze (commit a067131) from the synthesized netlist of run ``main``, with
+``LANES`` at 1, and is fixed. ``flow/outline.tcl`` sums 9,568 um2 of standard cells, with each of the 8,632
+flip-flops counted at the size of its scan flip-flop, and 2,317 um2 of macros (seven macros of 8.36 x 33.6 um
+and one of 8.36 x 42.0 um). At 56% utilization they need 21,224 um2 of core. The script grows a 3:2 die in steps
+of two rows (1.08 um) around a 1.08 um margin until the core holds that area. This gives a die of
+181.44 x 120.96 um and a core of 179.28 x 118.80 um (21,298 um2, 55.8% used). The two-lane netlist had given a
+die of 192.78 x 128.52 um, and the plan's estimate of about 6,900 um2 of cells a core near 157 x 105 um.
 
 The macro band is 33.6 um deep (42.0 um at the report RAM) and holds 66.9 um of macro width and five pin channels
-of 8.64 um across the 190.62 um core.
+of 8.64 um across the 179.28 um core.
 
 Cells and flip-flops
 --------------------
 
-The cell counts are those of Yosys in the trial synthesis run ``main``, with the eight macros counted as cells.
+The cell counts are those of Yosys, with the eight macros counted as cells. The trial synthesis (run ``main``,
+on the RTL of the first bench pass) gave the two-lane figures, and the synthesis of the frozen RTL (run
+``main`` at commit a067131) gave the one-lane figures, which the run record "Size by unit" splits by unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Part, two lanes
-     - Plan (estimate)
-     - Trial synthesis
+   * - Part
+     - Plan, two lanes (estimate)
+     - Trial synthesis, two lanes
+     - Synthesis of a067131, one lane
    * - Covariance lanes
      - 16,000
      - about 17,600 (8,800 each)
+     - 8,699
    * - SINR stage
      - 11,000
      - 16,800
-   * - Sequence tables, input, accumulate, filter, report, registers
+     - 16,931
+   * - The rest (sequence tables, input, accumulate, filter, report, registers, and in synthesis every other
+       unit and the macros)
      - 23,000
      - about 49,600
+     - 45,526
    * - Total
      - about 50,000
      - 83,974
+     - 71,156
 
 Most of the growth in the SINR stage comes from its multipliers. Each one wider than about 17 x 24 bits is split
-into carry-save and add stages to leave slack at SS. With ``LANES`` at 1 the block came to 71,069 cells, nearer
-the plan, but one lane halves the input rate. The workload run with one lane gave 1.0 REs per cycle and 15.5
-cycles per pair, and the specification's throughput goals are 2 REs per cycle and one pair every 8 cycles.
-``LANES`` therefore stays at 2, and the block is about 84,000 cells, under the specification's ceiling of
-100,000.
+into carry-save and add stages to leave slack at SS. The trial synthesis gave 83,974 cells with two lanes and
+71,069 with one. ``LANES`` is 1 because that count is nearer the size estimate, and one lane meets the
+throughput goals (Throughput). The frozen RTL synthesized to 71,156 cells, and the block is planned at about
+71,000 cells, under the specification's ceiling of 100,000.
 
-Trial synthesis gave 9,225 flip-flops against the plan's 7,000. The seven compute-domain chains then hold at most
-about 1,320 each, and a scan load takes at most about 13 us at 100 MHz. SLVT is allowed on at most 35% of the
-cells, which is about 29,400 at 84,000 cells. LVT is unrestricted, and SLVT is used only where slack needs it.
+The synthesis of a067131 gave 8,632 flip-flops, all of which become scan flip-flops, against the plan's 7,000
+(the two-lane trial synthesis gave 9,225). The seven compute-domain chains then hold at most 1,234 each, and a
+scan load takes at most about 12.3 us at 100 MHz. SLVT is allowed on at most 35% of the cells, which is about
+24,900 at 71,156 cells. LVT is unrestricted, and SLVT is used only where slack needs it.
