@@ -590,11 +590,12 @@ def case_saturation():
         Process(nzp_id=52, l_nzp=12, k=2, shift=9, shift_last=15, nzp=True, nzp_subcarrier=7),
         Process(nzp_id=53, k=0, shift=9, shift_last=8, im=True, im_subcarriers=(0, 3))]))
 
-    # Carrier 2: the same with antenna 1 = antenna 0 and -j antenna 0
+    # Carrier 2: the same with antenna 1 = antenna 0 and -j antenna 0, and two processes for the accumulate order
     case.configure(2, Carrier(110, l_im=5, neighbors=((1, 1), (2, 1)), size=110, processes=[
         Process(nzp_id=60, k=2, shift=9, shift_last=0, im=True, im_subcarriers=(1, 7)),
         Process(nzp_id=61, k=2, shift=9, shift_last=13, im=True, im_subcarriers=(5, 8)),
-        Process(), Process()]))
+        Process(nzp_id=62, k=0, shift=13, shift_last=13, im=True, im_subcarriers=(4, 11)),
+        Process(nzp_id=63, k=0, shift=13, shift_last=13, im=True, im_subcarriers=(1, 8))]))
 
     # Carrier 1: six PRBs, no neighbor, crafted residuals, k = 0
     case.configure(1, Carrier(6, l_im=12, neighbors=((0, 0), (0, 0)), processes=[
@@ -610,7 +611,7 @@ def case_saturation():
     estimates = neighbor_words(0, [negate, rotate])
     case.burst(0, 1, estimates, None, drive=wideband_drive({3}))
     estimates = neighbor_words(2, [same, rotate_back])
-    case.burst(2, 2, estimates, None, drive=wideband_drive(set()))
+    case.burst(2, 2, estimates, None, drive=wideband_drive(set()), processes=[0, 1])
 
     # Craft det = 1 with a serving vector along the weak direction
     x = 2047
@@ -670,6 +671,58 @@ def case_saturation():
 
     case.burst(3, 6, estimates, None, drive=past_limits)
 
+    # Accumulate order: process 2 holds ImR12 at the upper limit and process 3 ReR12 at the lower one, then the
+    # last PRB's beats add REs of opposite sign in that element. RE 0 hits neighbor 0 and RE 1 neighbor 1, and
+    # each neighbor word makes antenna 1 a rotation of antenna 0, so the samples can give antenna 1 exactly the
+    # rotated residual of antenna 0.
+    setup2 = case.carriers[2]
+    last_prb = setup2.n_rb - 1
+    rotations = {"-j": lambda i, q: (q, -i), "+j": lambda i, q: (-q, i), "-1": lambda i, q: (-i, -q),
+                 "+1": lambda i, q: (i, q)}
+    order_parts = [
+        {"process": 2, "element": 3, "name": "ImR12", "limit": (1 << 35) - 1, "body": ("-j", "-j"),
+         "last": (("-j", 8191), ("+j", 6200))},
+        {"process": 3, "element": 2, "name": "ReR12", "limit": -(1 << 35), "body": ("-1", "-1"),
+         "last": (("-1", 6200), ("+1", 8191))},
+    ]
+
+    def sample_for(target, known):
+        # Find the 12-bit sample whose residual against the reconstruction is exactly the target
+        for sample in range(((4 * target + known) >> 2) - 1, ((4 * target + known) >> 2) + 3):
+            residual = ime_model.saturate(ime_model.round_half_up(4 * sample - known, 2), 14)
+            if -2048 <= sample <= 2047 and residual == target:
+                return sample, residual
+        sys.exit(f"gen_cases: saturation: no sample gives residual {target} against {known}")
+
+    def order_drive(part, products):
+        def drive(process, prb, re_key, signal):
+            subcarrier = re_key[2]
+            neighbor = 0 if subcarrier % 3 == setup2.neighbors[0][0] % 3 else 1
+            rotation, magnitude = part["last"][neighbor] if prb == last_prb else (part["body"][neighbor], 8191)
+            (c_i, c_q), (d_i, d_q) = signal
+            target = (-magnitude if c_i > 0 else magnitude, -magnitude if c_q > 0 else magnitude)
+            y_i, e_i = sample_for(target[0], c_i)
+            y_q, e_q = sample_for(target[1], c_q)
+            z_i, f_i = sample_for(rotations[rotation](e_i, e_q)[0], d_i)
+            z_q, f_q = sample_for(rotations[rotation](e_i, e_q)[1], d_q)
+            products.append(ime_model.covariance((e_i, e_q), (f_i, f_q)))
+            return [(y_i, y_q), (z_i, z_q)]
+        return drive
+
+    for index, part in enumerate(order_parts):
+        estimates = case.estimates(2, serving_magnitude=3000)
+        words = [[], []]
+        for prb in range(setup2.n_rb):
+            for neighbor in range(2):
+                rotation = part["last"][neighbor][0] if prb == last_prb else part["body"][neighbor]
+                words[neighbor].append(pack_word([(full, 0), rotations[rotation](full, 0)]))
+        estimates["neighbor"] = words
+        part["estimates"] = estimates
+        part["products"] = []
+        part["burst"] = case.burst_number
+        case.burst(2, 7 + index, estimates, None, drive=order_drive(part, part["products"]),
+                   processes=[part["process"]])
+
     # Check that every limit was reached
     model = case.run_model()
     sums = [value for snapshot in model.snapshots for value in snapshot["sum"]]
@@ -691,6 +744,46 @@ def case_saturation():
     if missing:
         sys.exit(f"gen_cases: saturation: limits not reached: {', '.join(missing)}")
     print(f"gen_cases: saturation: reached {', '.join(reached)}")
+
+    # Check each accumulate-order set: the model's sum is the sum saturated once per beat, the crafted element is
+    # at its limit before the last PRB with R11 and R22 at the upper limit, and a sum saturated once per RE would
+    # give other records
+    for part in order_parts:
+        process = part["process"]
+        element = part["element"]
+        snapshot = next(snapshot for snapshot in model.snapshots
+                        if (snapshot["carrier"], snapshot["process"], snapshot["burst"]) == (2, process, part["burst"]))
+        per_beat = None
+        per_re = None
+        before_last = None
+        beats = [part["products"][i:i + 2] for i in range(0, len(part["products"]), 2)]
+        for beat_index, (first, second) in enumerate(beats):
+            if beat_index == len(beats) - 2:
+                before_last = list(per_beat)
+            if per_beat is None:
+                per_beat = [first[e] + second[e] for e in range(4)]
+                per_re = [ime_model.saturate(first[e] + second[e], 36) for e in range(4)]
+                continue
+            per_beat = [ime_model.saturate(per_beat[e] + first[e] + second[e], 36) for e in range(4)]
+            per_re = [ime_model.saturate(ime_model.saturate(per_re[e] + first[e], 36) + second[e], 36)
+                      for e in range(4)]
+        if per_beat != snapshot["sum"]:
+            sys.exit(f"gen_cases: saturation: {part['name']} set sums {snapshot['sum']}, expected {per_beat}")
+        if before_last[element] != part["limit"] or per_beat[0] != (1 << 35) - 1 or per_beat[1] != (1 << 35) - 1:
+            sys.exit(f"gen_cases: saturation: {part['name']} set is not at its limits: {before_last}, {per_beat}")
+        shift = case.carriers[2].processes[process].shift_last
+        state = [ime_model.saturate(ime_model.round_half_up(value, shift), 24) for value in per_re]
+        records = []
+        for port in range(2):
+            word = part["estimates"]["serving"][serving_address(process, port, 0)]
+            value, nonpos, sat = ime_model.sinr_value(state, word)
+            records.append(ime_model.make_record(value, port, 0, process, 2, nonpos, sat, 1, part["burst"]))
+        if snapshot["first"] != 1 or records[0] == snapshot["records"][0] or records[1] == snapshot["records"][1]:
+            sys.exit(f"gen_cases: saturation: saturating {part['name']} once per RE gives the same records")
+        print(f"gen_cases: saturation: {part['name']} of process {process} at {part['limit']} before the last PRB, "
+              f"{per_beat[element]} saturated once per beat against {per_re[element]} once per RE, "
+              f"records {snapshot['records'][0]:08x} {snapshot['records'][1]:08x} against "
+              f"{records[0]:08x} {records[1]:08x}")
     return case
 
 

@@ -935,6 +935,33 @@ module ime_tb;
     wait_case_done();
   endtask
 
+  // Stream the saturation case and name each burst once its last beat is taken.
+  task automatic run_saturation_case();
+    int bursts;
+    int burst_end;
+    $display("saturation: 36-bit sums at both limits, both limits of the 24-bit normalization, a determinant and");
+    $display("  a numerator that are not positive, a result beyond Q7.8, and 14-bit residuals at each limit,");
+    $display("  one past it and far beyond it");
+    $display("accumulate order: the last two bursts hold ImR12 of process 2 at the upper limit and ReR12 of");
+    $display("  process 3 at the lower one, with R11 and R22 at the upper limit, and end with beats whose two");
+    $display("  REs have products of opposite sign in that element");
+    $display("  checks: every record bit-exact, so each set saturates once per beat and not once per RE");
+    re_limit <= re_total;
+    ce_limit <= ce_total;
+    bursts = 0;
+    for (int i = 0; i < re_total; i++) begin
+      bursts += re_mem[i][96 + 20];
+    end
+    for (int burst = 0; burst < bursts; burst++) begin
+      burst_end = burst_end_beat(burst);
+      while (re_sent < burst_end)
+        @(posedge clk);
+      $display("  burst %0d of carrier %0d taken at cycle %0d, %0d records compared so far", burst,
+               re_mem[burst_end - 1][97:96], cycle, records_seen);
+    end
+    wait_case_done();
+  endtask
+
   // Trigger a handshake between the clocks, land both resets in one of its cycles, and recover with the case.
   task automatic sweep_step(bit command, int offset, bit first);
     // count the offset from the edge at which the trigger write is acknowledged
@@ -1534,6 +1561,8 @@ module ime_tb;
         end
         if (test == "stalls") begin
           run_throttle_case();
+        end else if (test == "saturation") begin
+          run_saturation_case();
         end else begin
           run_case();
         end
