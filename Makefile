@@ -70,7 +70,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # Clock tree and repair
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock.tcl flow/clock_repair.tcl $(LIBRARY)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl $(LIBRARY)
 	$(ORFS) do-cts
 
 # Routing

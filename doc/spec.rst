@@ -558,47 +558,46 @@ Where two macros stand back to back, two halos of 1.08 um keep them apart.
    * - ``u_ce_nbr0``
      - R180
      - east
-     - 30.8 to 39.1
+     - 27.9 to 36.3
      - Pair with ``u_ce_nbr1``, over the input and residual stages that read it
    * - ``u_ce_nbr1``
      - MX
      - west
-     - 47.8 to 56.2
+     - 44.9 to 53.3
      - Pair with ``u_ce_nbr0``
    * - ``u_ce_srv``
      - R180
      - east
-     - 58.3 to 66.6
+     - 55.5 to 63.8
      - Faces the middle of the die, because the lanes' serving lines and the SINR stage both read it
    * - ``u_fs_b0_lo``
      - R180
      - east
-     - 121.8 to 130.1
+     - 110.4 to 118.8
      - Pair with ``u_fs_b0_hi``, over the filter datapath
    * - ``u_fs_b0_hi``
      - MX
      - west
-     - 138.8 to 147.1
+     - 127.4 to 135.8
      - Pair with ``u_fs_b0_lo``
    * - ``u_fs_b1_lo``
      - R180
      - east
-     - 149.3 to 157.7
+     - 138.0 to 146.3
      - Pair with ``u_fs_b1_hi``
    * - ``u_fs_b1_hi``
      - MX
      - west
-     - 166.3 to 174.7
+     - 155.0 to 163.4
      - Pair with ``u_fs_b1_lo``
    * - ``u_rpt_ram``
      - MX
      - west
-     - 183.3 to 191.7
+     - 172.0 to 180.4
      - At the north-east corner, above the ``rpt_`` pins
 
-``flow/floorplan.tcl`` places the macros in three steps. The x positions in the table were placed on the
-two-lane outline (a core 190.62 um wide), and the same steps place the macros again on the present, narrower
-core. The report RAM goes first, into the north-east corner with its pins facing west into its own channel.
+``flow/floorplan.tcl`` places the macros in three steps, and the x positions in the table are those of the
+present outline (the floorplan log of run ``main`` at RTL commit 0fd02d1). The report RAM goes first, into the north-east corner with its pins facing west into its own channel.
 The filter-state macros follow as a row that ends one channel west of the report RAM, which puts them in the
 east half of the die with the filter datapath below their channels. The estimate macros form a row centred a
 quarter of the core's width from its west side, above the residual stage that they feed.
@@ -643,6 +642,30 @@ register tree, each through its own leaf buffer at the mouth of its pin channel,
 tree. The clock gates sit near the registers that they drive. The registers on port paths are kept close to the
 tree's mean arrival, because the port budgets count from it. The configuration tree is small and stays in the
 south band. Flip-flops and clock buffers are LVT.
+
+The compute tree has the targets below, read at SS in both modes from the late arrival of the rising edge,
+with the derates of the constraints and the extracted parasitics. Skew is the spread of arrivals over the
+register clock pins. The macro clock pins are held apart, because each is clocked one clock gate and one leaf
+buffer after the register leaf that feeds it, on purpose, and their offset is measured from the registers'
+mean arrival. A later macro clock costs hold buffers at the macro inputs and setup time on the macro read
+paths, which have more than 500 ps to spare against the 240 ps of a derated read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Target at SS
+   * - Skew over the register clock pins
+     - at most 50 ps
+   * - Offset of each macro clock pin from the registers' mean arrival
+     - 30 to 80 ps
+   * - Spread over the macro clock pins
+     - at most 30 ps
+
+After the tree is built, ``flow/clock_balance.tcl`` moves any register clock gate whose registers arrive on
+average more than 6 ps from the ungated registers' mean: it puts a buffer ahead of an early gate, and clocks a
+late one from one tree level higher, whichever brings its registers nearer.
 
 
 Sizes and margins

@@ -58,6 +58,10 @@ read_sdc $::env(IME_ROOT)/constraints/ime.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Balance the register clock gates
+source [file join $::ime::flow clock_balance.tcl]
+ime::balance_clock_gates
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
