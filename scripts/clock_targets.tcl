@@ -129,7 +129,9 @@ proc summary {values} {
 foreach clock {clk cfg_clk} {
     set registers {}
     foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-        lappend registers [get_property $pin arrival_max_rise]
+        if {$pin ni $macro_pins} {
+            lappend registers [get_property $pin arrival_max_rise]
+        }
     }
     set macros {}
     foreach pin $macro_pins {
@@ -151,6 +153,23 @@ foreach clock {clk cfg_clk} {
     }
     lassign [summary $sinks] low high mean
     puts [format "REPORT %s %s skew %.1f ps over %d sinks (arrivals %.1f to %.1f ps)" $clock $tag [expr {$high - $low}] [llength $sinks] $low $high]
+
+    # Hold the compute tree to its targets at SS
+    if {$clock ne "clk" || $corner ne "SS"} {
+        continue
+    }
+    lassign [summary $registers] low high register_mean
+    set skew [expr {$high - $low}]
+    result [expr {$skew <= 50.0}] [format "%s %s register skew %.1f ps, target at most 50 ps" $clock $tag $skew]
+    if {[llength $macros] == 0} {
+        result 0 "$clock $tag: no macro clock pin found"
+        continue
+    }
+    lassign [summary $macros] low high
+    set early [expr {$low - $register_mean}]
+    set late [expr {$high - $register_mean}]
+    result [expr {$early >= 30.0 && $late <= 80.0}] [format "%s %s macro clock pins %.1f to %.1f ps after the registers' mean, target 30 to 80 ps" $clock $tag $early $late]
+    result [expr {$high - $low <= 30.0}] [format "%s %s macro clock pin spread %.1f ps, target at most 30 ps" $clock $tag [expr {$high - $low}]]
 }
 
 # Read the slew at every pin of the clock tree
