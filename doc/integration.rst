@@ -145,7 +145,7 @@ Pins
 ``flow/pins.tcl`` gives each group of ports an edge and a span, and the placer chooses each pin's position within
 its span at global placement, so the final layout holds the positions that count. Pins on the west and east edges
 are on M4, and pins on the north and south edges on M5. The spans below are those of the present floorplan (die
-192.78 x 128.52 um), measured from the die's lower-left corner.
+181.44 x 120.96 um), measured from the die's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -163,15 +163,15 @@ are on M4, and pins on the north and south edges on M5. The spans below are thos
      - ``ce_`` (216 pins)
      - M5
      - Over the three estimate macros, from the west side of ``u_ce_nbr0`` to the east side of ``u_ce_srv``
-       (x from 30.8 to 66.6 um)
+       (x from 27.9 to 63.8 um)
    * - East
      - ``rpt_`` (34 pins)
      - M4
-     - From the die's bottom to one halo below the report RAM (y from 0 to 84.3 um)
+     - From the die's bottom to one halo below the report RAM (y from 0 to 76.8 um)
    * - South
      - ``clk``
      - M5
-     - Within 2 um of the middle of the edge (x from 94.4 to 98.4 um), where the block's clock tree starts
+     - Within 2 um of the middle of the edge (x from 88.7 to 92.7 um), where the block's clock tree starts
    * - South
      - ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``cfg_``, ``scan_en``, ``test_mode``, ``scan_in``,
        ``scan_out`` (98 pins)
@@ -222,7 +222,7 @@ bumps are at (25 + 50i, 25 + 50j) um and the ``VSS`` bumps at (50 + 50i, 25 + 50
 on the die. The feed points are the segments of the rail's M9 straps under each pad. Every strap of the rail whose
 centre line lies within 8 um of the bump's x takes a point on that centre line at the bump's y, 8 um below it and
 8 um above it, wherever the strap reaches. ``make sources`` prints the points from the floorplan in the form that
-the sign-off configuration takes, and the present floorplan gives 80 points on ``VDD`` and 56 on ``VSS``. The
+the sign-off configuration takes, and the present floorplan gives 54 points on ``VDD`` and 42 on ``VSS``. The
 modem top places the real bumps. If they stand elsewhere, the points and the IR result must be made again.
 
 The static drop is at most 3% of the supply on each rail, measured from those feed points. That is the block's

@@ -115,7 +115,9 @@ proc ime::balance_clock_gates {} {
                 set offset $next
                 incr added
             }
-            set action "delayed by $added buffers"
+            if {$added} {
+                set action "delayed by $added buffers"
+            }
         }
 
         # Clock a late gate from one level higher, if that brings it nearer

@@ -179,3 +179,13 @@ figure or the run did not reach it.
      - \-
      - 12,747
      - :doc:`size-by-unit`
+   * - ``main``
+     - 0fd02d1 (one add a beat)
+     - clock tree and gate balance
+     - -2.7
+     - \-
+     - -34.5
+     - \-
+     - \-
+     - 12,058
+     - :doc:`one-lane`, :doc:`clock-tree`
