@@ -146,7 +146,7 @@ eco_spef: $(VIEWS)
 	cp $(ECO_SPEF)/parasitics/SS.spef $(ECO_SPEF)/slow.spef
 	cp $(ECO_SPEF)/parasitics/FF.spef $(ECO_SPEF)/fast.spef
 
-eco: $(RESULTS)/5_route.odb $(ECO_EDITS) flow/eco.tcl
+eco: $(RESULTS)/5_route.odb $(ECO_EDITS) flow/eco.tcl flow/eco_clock.tcl
 	@test -f "$(ECO_SPEF)/slow.spef" || { echo "eco: no sign-off SPEF in '$(ECO_SPEF)', set ECO_SPEF"; exit 1; }
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/ime/base $(ECO_WORK)/reports/asap7/ime/base

@@ -107,7 +107,7 @@ specification. A finding is closed when the run that covers it passes.
      - Power and IR read a run-time Liberty copy without the clock-pin energy. Macro clocks are gated by access,
        and the grid is sized against the result.
      - Sign-off power and IR checks, with macro power near 20 mW and drop at most 3% per rail
-     - closed: on run main_eco, sign-off reads 43.3 mW in all (21.0 mW in the eight macros) and a worst static drop of 2.17% (15.2 mV)
+     - closed: on run main_eco, sign-off reads 43.3 mW in all (21.0 mW in the eight macros) and a worst static drop of 2.17% (15.2 mV), both estimates resting on 2.5 mW a macro
    * - S1
      - high
      - A compute reset in the middle of a carrier's burst opened the buffer. The next set of the same carrier

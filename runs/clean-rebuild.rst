@@ -60,10 +60,10 @@ given.
    * - Wire length (um)
      - 414,914
      - 414,914
-   * - Power at the workload (mW)
+   * - Power at the workload (mW, an estimate with 2.5 mW a macro)
      - 43.28
      - 43.28
-   * - Static drop, worst rail
+   * - Static drop, worst rail (an estimate with 2.5 mW a macro)
      - 2.17%
      - 2.17%
    * - Mutants caught, all and control
