@@ -1,31 +1,39 @@
 # Khulna-IME ECO on the macro clocks
 
-# Clock the two late macro gates from one tree level higher
-# Each macro clock pin hangs one clock gate and one leaf buffer below a register leaf. Sign-off's extraction of
-# run main put the read and write clocks of u_ce_nbr0 86.9 and 83.2 ps after the registers' mean at SS, over
-# the 80 ps of the specification, and every other macro clock pin 72.6 to 77.0 ps after it. These two gates
-# take their clock from the net above their leaf, which moves their pins about 50 ps earlier. The gates keep
-# their places, so the wires of the net each left and the net it joined are taken up for the reroute.
-foreach name {u_ce_buf/u_ce_nbr0/u_read_gate/u_cell u_ce_buf/u_ce_nbr0/u_write_gate/u_cell} {
-    set gate [[ime::block] findInst $name]
-    set clock_pin [$gate findITerm CLK]
-    set source [$clock_pin getNet]
-    set driver ""
-    foreach iterm [$source getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+# Drive each macro clock pin from its clock gate alone
+# Each macro clock pin hung on a register leaf through an ICGx1 and a BUFx12 leaf buffer beside the pin.
+# Sign-off's extraction of run main put those pins 64.1 to 87.0 ps after the registers' mean at SS, over the
+# 80 ps of the specification for u_ce_nbr0, u_ce_nbr1 and u_fs_b1_lo. An ICGx5 drives the 25 fF of a macro
+# clock pin with about 49 ps of slew at SS, so the gate becomes an ICGx5, the leaf buffer goes, and the pin
+# joins the gate's output. That takes the buffer's stage out of the path, about 10 to 15 ps. Moving the two
+# gates of u_ce_nbr0 a tree level higher instead overshot and made the macros below that level later.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set count 0
+foreach gate [ime::instances_of ICG*] {
+    set output [[$gate findITerm GCLK] getNet]
+    foreach iterm [$output getITerms] {
+        set buffer [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match *_leaf_buffer [$buffer getName]]} {
+            continue
         }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        error "eco: $name is not clocked by a tree buffer"
-    }
-    set upper [[$driver findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    foreach net [list $source $upper] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+
+        # Move the macro pins onto the gate's output
+        set leaf [[$buffer findITerm Y] getNet]
+        foreach pin [$leaf getITerms] {
+            if {[$pin isInputSignal]} {
+                $pin disconnect
+                $pin connect $output
+            }
         }
+
+        # Remove the leaf buffer and size up the gate
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+        $gate swapMaster $gate_master
+        incr count
+        puts "eco: [$gate getName] now an ICGx5 driving its macro clock pins"
     }
-    puts "eco: $name now clocked from [$upper getName], one level above [$source getName]"
+}
+if {$count != 15} {
+    error "eco: found $count macro clock gates with leaf buffers, expected 15"
 }
