@@ -53,7 +53,7 @@ specification. A finding is closed when the run that covers it passes.
        synchronizer, the gate and the clear.
      - Gate-level simulation from random and all-ones starts, the four-state Icarus script, bench runs
        ``reset_compute``, ``reset_config`` and ``reset_both``
-     - closed: sign-off's gate-level simulation passes all twelve runs on the synthesized and the final netlist of run main_eco (RTL 5748676), from three random starts and from all ones, and the four-state script passes on its final netlist. An earlier failure was a race inside the bench's register task (run record "Second pass", section "Final-netlist simulation")
+     - closed: sign-off's gate-level simulation passes all twelve runs on the synthesized and the final netlist of the one-lane run main_eco (RTL 0fd02d1), from three random starts and from all ones, and the four-state script passes on its final netlist. An earlier failure was a race inside the bench's register task (run record "Second pass", section "Final-netlist simulation")
    * - R5
      - high
      - The next-subband lines prefetched carrier 0's subband 0 at the end of its burst, so carrier 1's first NZP
@@ -99,7 +99,7 @@ specification. A finding is closed when the run that covers it passes.
      - The macros are flipped (MX, or R180), so clock and control pins face the channel mouth, with one leaf
        buffer per macro.
      - Sign-off clocks check at every macro clock pin, and the CI floorplan check of macro orientation
-     - closed: the sign-off clocks check passes on run main_eco's layout (clock slew at most 52.2 ps)
+     - closed: the sign-off clocks check passes on the one-lane run main_eco's layout (clock slew at most 30.1 ps at TT)
    * - R11
      - medium
      - The regfile Liberty's clock-pin energy (about 6 mW a macro) came on top of the 2.5 mW per macro, and a
@@ -107,7 +107,7 @@ specification. A finding is closed when the run that covers it passes.
      - Power and IR read a run-time Liberty copy without the clock-pin energy. Macro clocks are gated by access,
        and the grid is sized against the result.
      - Sign-off power and IR checks, with macro power near 20 mW and drop at most 3% per rail
-     - closed: on run main_eco, sign-off reads 43.3 mW in all (21.0 mW in the eight macros) and a worst static drop of 2.17% (15.2 mV), both estimates resting on 2.5 mW a macro
+     - closed: on the one-lane run main_eco, sign-off reads 42.7 mW in all (21.1 mW in the eight macros) and a worst static drop of 2.90% (20.3 mV on VSS), both estimates resting on 2.5 mW a macro
    * - S1
      - high
      - A compute reset in the middle of a carrier's burst opened the buffer. The next set of the same carrier
@@ -157,7 +157,7 @@ All twelve bench runs (``workload``, ``carriers``, ``zero_noise``, ``equal_inter
 bit-exact against the reference model in Verilator and in ``signoff run --only lock,design,bench``. The model's
 sequences match the values typed from 3GPP TS 36.211, section 7.2. The synthesized netlist passes sign-off's
 gate-level simulation of all twelve runs from three random starts and from all ones, and so does the final
-netlist of run main_eco. The four-state Icarus script passes on that final netlist. Run main_eco's clock, power
+netlist of the one-lane run main_eco. The four-state Icarus script passes on that final netlist. Run main_eco's clock, power
 and IR checks give the results of R10 and R11.
 
 The reviews also checked the filter-state and estimate address maps, the report RAM's port use, the 6-cycle

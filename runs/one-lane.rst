@@ -107,3 +107,67 @@ all, at 11,771 um2 (55% of the core). The clock tree and its repair then added 6
 on scan inputs, since the flow leaves ``scan_en`` free, and brought the area to 12,058 um2 (57%). After the
 repair the flow read -2.7 ps of setup and -34.5 ps of hold, which routing's repair takes on. The tree step's
 own final report shows the slack from before the repair (-194.7 ps) and is not a figure of the result.
+
+Routing
+-------
+
+Global routing of ``main`` used 21% of the routing resources on M2 to M7 with no overflow, and its repair left
++10.4 ps of setup in the flow's timing. Detailed routing ended with 0 violations after 22 iterations, and
+``make gds`` wrote the layout. Sign-off's timing of ``main`` (``signoff run ... -D run=main --only
+slack,clocks,electrical``) found three classes of miss::
+
+    fail slew/func/SS: 53 pins over; worst u_cdc/_5433_/C 0.3368 ns (at most 0.32)
+    fail setup/func/SS: -0.008976 ns (at least 0), u_reset_sync/second$_DFF_P_/QN to u_cdc/shadow_fields[424]$_SDFFE_PP0P_/D; 38 of 18071 endpoints miss
+    fail hold/func/FF: -0.000243 ns (at least 0), u_ce_buf/write_data[96]$_DFF_P_/QN to u_ce_buf/u_ce_nbr1/u_macro/wdata_in[32]; 1 of 18061 endpoints miss
+
+The slew misses lie on two nets of ``u_cdc`` with 108 and 117 loads, the compute reset and enable of the shadow
+copy, and the setup misses are the paths through them into the shadow registers. The hold miss is one macro
+data input.
+
+First ECO round
+---------------
+
+``make eco RUN=main`` read sign-off's SPEF of ``main`` and ran flow/eco_repair.tcl. It split the two slow nets
+in halves behind buffers, repaired setup and hold, and rerouted to 0 violations::
+
+    eco: split u_cdc/net7125, 108 loads, in two halves
+    eco: split u_cdc/_1509_, 117 loads, in two halves
+    worst slack max 12.59
+    worst slack min 8.22
+
+The same round clocked ``u_ce_nbr0``'s two macro gates from one tree level higher (flow/eco_clock.tcl at
+1d68420), because sign-off's extraction of ``main`` put their pins over the 80 ps macro offset of the
+specification (Clock tree). ``make signoff RUN=main_eco SIGNOFF_ARGS=--record`` ended::
+
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  electrical   13 of 13 items passed, 149 s
+    PASS  ir           2 of 2 items passed, 444 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+scripts/xcheck.sh (621 compute edges, 0 unknown control outputs), scripts/scan_shift.sh (8 of 8 chains) and
+scripts/exceptions.sh passed, and scripts/targets.sh failed the macro clock items::
+
+    FAIL clk func SS macro clock pins 41.6 to 86.1 ps after the registers' mean, target 30 to 80 ps
+    FAIL clk func SS macro clock pin spread 44.5 ps, target at most 30 ps
+
+The move took ``u_ce_nbr0`` to 41.6 ps, but the two gates loaded the upper net, and ``u_ce_nbr1`` below it came
+10 ps later, at 86.1 ps. Two probes on the extraction of ``main`` looked for a smaller step. The free register
+leaf nearest 15 ps earlier within 30 um of the gates arrives only 4.1 ps earlier, and larger clock gates in
+place of the ICGx1 (ICGx2 to ICGx4, still driving the leaf buffer) gain 3 to 4 ps.
+
+Second ECO round
+----------------
+
+The round was run again from ``main`` with flow/eco_clock.tcl at 270a6bf. Each of the fifteen macro clock pins
+now joins the output of its clock gate, sized up to an ICGx5, and the BUFx12 leaf buffers are gone, which takes
+a stage out of every macro clock path. A probe on the extraction of ``main`` had given 55 to 77 ps after the
+registers' mean with 49 ps of slew at SS. The round split the same two nets, read +12.6 ps of setup and +8.2 ps
+of hold, and rerouted to 0 violations. Sign-off ended SIGNOFF PASS with 28 checks again, with +13.4 ps of setup
+and +7.6 ps of hold, and scripts/targets.sh read::
+
+    PASS clk func SS register skew 49.0 ps, target at most 50 ps
+    FAIL clk func SS macro clock pins 56.9 to 80.4 ps after the registers' mean, target 30 to 80 ps
+    PASS clk func SS macro clock pin spread 23.5 ps, target at most 30 ps
+
+One pin of the neighbor estimate macros, which the tree reaches last, still lay 0.4 ps over.
