@@ -59,5 +59,67 @@ read::
     registers                            8090 sinks  min  294.3  max  330.4  mean  312.5  spread   36.1 ps
     macro clock pins                       15 sinks  min  360.8  max  378.7  mean  373.1  spread   17.8 ps
 
-The placement estimate and the extraction do not order the branches alike. On the two-lane layout the gated
-branches came early once extracted, so the balance is judged on the extracted layout below.
+The placement estimate and the extraction do not order the branches alike. Once extracted, the gated branches
+of ``main`` came early again, by 4 to 30 ps against the ungated mean of 323.7 ps, and the ungated registers
+spread 29.2 ps by place. The register tree still met its target at 47.9 ps::
+
+    0 gates                              3147 sinks  min  311.0  max  340.2  mean  323.7  spread   29.2 ps
+    1 gates                              4943 sinks  min  292.3  max  315.1  mean  304.6  spread   22.8 ps
+
+Macro clock pins
+----------------
+
+The macro pins of ``main`` came 64.1 to 87.0 ps after the registers' mean, over the 80 ps target for
+``u_ce_nbr0``, ``u_ce_nbr1`` and ``u_fs_b1_lo``. The ECO round took three tries at it (:doc:`one-lane`). Moving
+``u_ce_nbr0``'s gates a tree level up overshot to 41.6 ps and loaded the upper net, so ``u_ce_nbr1`` came
+later (86.1 ps, 44.5 ps apart). A probe found no free register leaf near those gates more than 4.1 ps earlier.
+Sizing every macro gate up to an ICGx5 and driving the pins without the BUFx12 leaf buffers gave 56.9 to
+80.4 ps and 23.5 ps apart, 0.4 ps over the target at one pin of the west macros, which the tree reaches last.
+The cause is that the gates hang on register leaves, so the target is listed as pending, and the fix is to hang
+them a level above the leaves when the tree is built.
+
+Skew and insertion of each clock
+--------------------------------
+
+scripts/targets.sh on the final database of the one-lane ``main_eco`` (second ECO round, RTL 0fd02d1) with
+sign-off's extraction gave the figures below, the same in ``func`` and ``shift``. Insertion is counted from the
+clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Register pins
+     - Register insertion (ps)
+     - Register skew (ps)
+     - Macro pins, insertion (ps)
+     - Skew over all sinks (ps)
+   * - ``clk``, SS
+     - 8,090
+     - 291.6 to 340.6, mean 311.8
+     - 49.0
+     - 15, 368.7 to 392.2
+     - 100.6
+   * - ``clk``, FF
+     - 8,090
+     - 163.1 to 201.5, mean 177.2
+     - 38.4
+     - 15, 210.1 to 226.1
+     - 63.0
+   * - ``cfg_clk``, SS
+     - 668
+     - 192.4 to 250.9, mean 227.7
+     - 58.5
+     - none
+     - 58.5
+   * - ``cfg_clk``, FF
+     - 668
+     - 104.7 to 142.4, mean 125.7
+     - 37.6
+     - none
+     - 37.6
+
+The configuration tree has no skew target. Its 58.5 ps at SS is 1.4% of its 4,069 ps period, and sign-off's
+port skew check passed on it. The worst slew on any clock-tree pin was 121.5 ps at SS, at the input of the
+root buffer, which the port drives, and sign-off's clock slew check at the register and macro pins read at most
+30.1 ps at TT against 60 ps.

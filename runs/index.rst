@@ -189,3 +189,33 @@ figure or the run did not reach it.
      - \-
      - 12,058
      - :doc:`one-lane`, :doc:`clock-tree`
+   * - ``main``
+     - 0fd02d1 (one add a beat)
+     - GDS, sign-off timing only
+     - -9.0 (sign-off)
+     - \-
+     - -0.2 (sign-off)
+     - 0
+     - 0 router violations
+     - 12,629
+     - :doc:`one-lane`
+   * - ``main_eco`` (first round)
+     - 0fd02d1 (one add a beat)
+     - ECO round on ``main`` with ``u_ce_nbr0``'s gates a level up, GDS and SIGNOFF PASS
+     - +13.4 (sign-off)
+     - 0 (sign-off)
+     - +5.9 (sign-off)
+     - \-
+     - 0 judged markers
+     - 12,628
+     - :doc:`one-lane`
+   * - ``main_eco`` (second round)
+     - 0fd02d1 (one add a beat)
+     - ECO round on ``main`` with ICGx5 macro gates and no leaf buffers, GDS and SIGNOFF PASS
+     - +13.4 (sign-off)
+     - 0 (sign-off)
+     - +7.6 (sign-off)
+     - \-
+     - 0 judged markers
+     - 12,628
+     - :doc:`one-lane`, :doc:`clock-tree`
