@@ -7,7 +7,11 @@
 # clock pin with about 49 ps of slew at SS, so the gate becomes an ICGx5, the leaf buffer goes, and the pin
 # joins the gate's output. That takes the buffer's stage out of the path, about 10 to 15 ps. Moving the two
 # gates of u_ce_nbr0 a tree level higher instead overshot and made the macros below that level later.
+# With ICGx5 gates throughout, sign-off's extraction still put one neighbor estimate pin 80.4 ps after the
+# mean, since the tree reaches the west macros last, so the four gates of u_ce_nbr0 and u_ce_nbr1 are ICGx8DC,
+# about 5 ps faster there.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set west_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set count 0
 foreach gate [ime::instances_of ICG*] {
     set output [[$gate findITerm GCLK] getNet]
@@ -29,9 +33,13 @@ foreach gate [ime::instances_of ICG*] {
         # Remove the leaf buffer and size up the gate
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $leaf
-        $gate swapMaster $gate_master
+        if {[string match u_ce_buf/u_ce_nbr* [$gate getName]]} {
+            $gate swapMaster $west_master
+        } else {
+            $gate swapMaster $gate_master
+        }
         incr count
-        puts "eco: [$gate getName] now an ICGx5 driving its macro clock pins"
+        puts "eco: [$gate getName] now an [[$gate getMaster] getName] driving its macro clock pins"
     }
 }
 if {$count != 15} {
