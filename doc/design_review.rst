@@ -99,7 +99,7 @@ specification. A finding is closed when the run that covers it passes.
      - The macros are flipped (MX, or R180), so clock and control pins face the channel mouth, with one leaf
        buffer per macro.
      - Sign-off clocks check at every macro clock pin, and the CI floorplan check of macro orientation
-     - closed: the sign-off clocks check passes on the one-lane run main_eco's layout (clock slew at most 30.1 ps at TT)
+     - closed: the sign-off clocks check passes on the one-lane run main_eco's layout (clock slew at most 38.4 ps at TT)
    * - R11
      - medium
      - The regfile Liberty's clock-pin energy (about 6 mW a macro) came on top of the 2.5 mW per macro, and a

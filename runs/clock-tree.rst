@@ -75,13 +75,14 @@ The macro pins of ``main`` came 64.1 to 87.0 ps after the registers' mean, over 
 later (86.1 ps, 44.5 ps apart). A probe found no free register leaf near those gates more than 4.1 ps earlier.
 Sizing every macro gate up to an ICGx5 and driving the pins without the BUFx12 leaf buffers gave 56.9 to
 80.4 ps and 23.5 ps apart, 0.4 ps over the target at one pin of the west macros, which the tree reaches last.
-The cause is that the gates hang on register leaves, so the target is listed as pending, and the fix is to hang
-them a level above the leaves when the tree is built.
+ICGx8DC gates for those four pins then gave 56.9 to 78.2 ps and 21.3 ps apart, which meets both targets. The
+gates still hang on register leaves when the tree is built, and hanging them a level above the leaves there
+would leave more room.
 
 Skew and insertion of each clock
 --------------------------------
 
-scripts/targets.sh on the final database of the one-lane ``main_eco`` (second ECO round, RTL 0fd02d1) with
+scripts/targets.sh on the final database of the one-lane ``main_eco`` (third ECO round, RTL 0fd02d1) with
 sign-off's extraction gave the figures below, the same in ``func`` and ``shift``. Insertion is counted from the
 clock port.
 
@@ -98,14 +99,14 @@ clock port.
      - 8,090
      - 291.6 to 340.6, mean 311.8
      - 49.0
-     - 15, 368.7 to 392.2
-     - 100.6
+     - 15, 368.7 to 390.0
+     - 98.4
    * - ``clk``, FF
      - 8,090
      - 163.1 to 201.5, mean 177.2
      - 38.4
-     - 15, 210.1 to 226.1
-     - 63.0
+     - 15, 210.1 to 232.2
+     - 69.1
    * - ``cfg_clk``, SS
      - 668
      - 192.4 to 250.9, mean 227.7
@@ -122,4 +123,4 @@ clock port.
 The configuration tree has no skew target. Its 58.5 ps at SS is 1.4% of its 4,069 ps period, and sign-off's
 port skew check passed on it. The worst slew on any clock-tree pin was 121.5 ps at SS, at the input of the
 root buffer, which the port drives, and sign-off's clock slew check at the register and macro pins read at most
-30.1 ps at TT against 60 ps.
+38.4 ps at TT against 60 ps.

@@ -219,3 +219,13 @@ figure or the run did not reach it.
      - 0 judged markers
      - 12,628
      - :doc:`one-lane`, :doc:`clock-tree`
+   * - ``main_eco`` (third round)
+     - 0fd02d1 (one add a beat)
+     - ECO round on ``main`` with ICGx8DC gates at the west macros, GDS, SIGNOFF PASS and every project script
+     - +13.4 (sign-off)
+     - 0 (sign-off)
+     - +2.9 (sign-off)
+     - \-
+     - 0 judged markers
+     - 12,628
+     - :doc:`one-lane`, :doc:`clock-tree`

@@ -171,3 +171,22 @@ and +7.6 ps of hold, and scripts/targets.sh read::
     PASS clk func SS macro clock pin spread 23.5 ps, target at most 30 ps
 
 One pin of the neighbor estimate macros, which the tree reaches last, still lay 0.4 ps over.
+
+Third ECO round
+---------------
+
+The round was run once more from ``main`` with flow/eco_clock.tcl at 6c9902d, which gives the four gates of
+``u_ce_nbr0`` and ``u_ce_nbr1`` ICGx8DC cells, about 5 ps faster at the west macros, and the other eleven
+ICGx5. It rerouted to 0 violations, and ``make signoff RUN=main_eco SIGNOFF_ARGS=--record`` ended SIGNOFF PASS
+with 28 checks, with +13.4 ps of setup at SS and +2.9 ps of hold at FF (a macro data input of ``u_ce_nbr1``).
+Every project script passed, the floorplan check too (84 passed, 0 failed)::
+
+    PASS clk func SS register skew 49.0 ps, target at most 50 ps
+    PASS clk func SS macro clock pins 56.9 to 78.2 ps after the registers' mean, target 30 to 80 ps
+    PASS clk func SS macro clock pin spread 21.3 ps, target at most 30 ps
+    TARGETS PASS
+    EXCEPTIONS PASS
+
+This is the released run ``main_eco``, and runs/signoff.csv holds its figures. The hand-off views were checked
+on the second round's database (scripts/handoff_check.py, 23 items passed) and were not written again for this
+one.

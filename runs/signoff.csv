@@ -4,16 +4,16 @@ ime,bench_burst_start_ns,393.692
 ime,bench_cycles,2556
 ime,bench_cycles_per_sinr_pair,8
 ime,bench_re_per_cycle,1.0101
-ime,cell_area_um2,10212.1
+ime,cell_area_um2,10213.6
 ime,core_area_um2,21298.5
 ime,die_area_um2,21947
 ime,excepted_endpoints,5698
 ime,exceptions,10
-ime,hold_slack_ns,0.007582
+ime,hold_slack_ns,0.002904
 ime,max_delays_ns,0.9042
 ime,period_ns,0.9042
-ime,power_mw,42.6505
-ime,setup_slack_ns,0.013387
+ime,power_mw,42.665
+ime,setup_slack_ns,0.01341
 ime,synth_cells,71454
 ime,timed_endpoints,36292
-ime,wire_length_um,367643
+ime,wire_length_um,367640

@@ -24,9 +24,8 @@ record of that variant and is not the release.
 **Sign-off.** `make signoff RUN=main_eco SIGNOFF_ARGS=--record` on run `main_eco` (an ECO round on run
 `main`, a clean synthesis of RTL commit 0fd02d1 to GDS) ended SIGNOFF PASS, with 28 checks passed and none
 failed in both modes at both corners; frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
-runs/signoff.csv holds its figures. The project's scripts passed except scripts/targets.sh, which misses the
-specification's targets for the macro clock pins. That item stands in signoff/pending with its figures and
-the three attempts that missed it.
+runs/signoff.csv holds its figures. The project's scripts passed: scripts/xcheck.sh, scripts/scan_shift.sh,
+scripts/targets.sh (the clock targets among them) and scripts/exceptions.sh. No item is pending.
 
 ## Targets and results
 
@@ -41,11 +40,11 @@ The run record "One lane: freeze, outline and layout" in runs/ describes the run
 | Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | signoff coverage |
 | Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 (survivors 23, 32, 92 and 106, listed below) | signoff mutants |
 | Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +13.4 ps | signoff slack |
-| Hold at SS, TT and FF | slack at least 0 | +7.6 ps (FF) | signoff slack |
+| Hold at SS, TT and FF | slack at least 0 | +2.9 ps (FF) | signoff slack |
 | Slew, capacitance | Liberty limits | no pin over (worst slew 0.279 ns of 0.32) | signoff electrical |
-| Clock slew | at most 60 ps at TT | 30.1 ps | signoff clocks |
+| Clock slew | at most 60 ps at TT | 38.4 ps | signoff clocks |
 | `clk` register skew at SS | at most 50 ps | 49.0 ps (291.6 to 340.6 ps) | scripts/targets.sh |
-| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 56.9 to 80.4 ps, 23.5 ps apart (offset missed by 0.4 ps, pending) | scripts/targets.sh |
+| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 56.9 to 78.2 ps, 21.3 ps apart | scripts/targets.sh |
 | Cells | at most 100,000 | 71,454 at synthesis | signoff size |
 | Die | 181.44 x 120.96 um, 21,947 um2 | 21,947 um2 | signoff goals |
 | SLVT share | at most 35% | 17.6% | scripts/targets.sh |
@@ -70,11 +69,11 @@ followed, for a failing test:
 
 ## Known weaknesses
 
-- One macro clock pin of `clk` lies 80.4 ps after the registers' mean at SS, 0.4 ps over its target
-  (signoff/pending). Each macro gate hangs on a register leaf, which puts the pins 57 to 80 ps after the mean
-  even with the leaf buffers taken out. The fix at the cause, hanging the gates above the register leaves when
-  the tree is built, needs the layout rebuilt from the clock tree and was not run.
-- The register skew of `clk` meets its 50 ps with 1.0 ps to spare, and the VSS drop its 3% with 0.1% to spare.
+- The macro clock pins of `clk` meet their 80 ps offset with 1.8 ps to spare, only after the ECO round gave
+  their gates ICGx5 and ICGx8DC cells and took out the leaf buffers. The gates still hang on register leaves
+  when the tree is built, so a new tree must be checked again.
+- The register skew of `clk` meets its 50 ps with 1.0 ps to spare, hold at FF has 2.9 ps, and the VSS drop meets
+  its 3% with 0.1% to spare.
   Both would move with a new floorplan or another bump pattern.
 - Four mutants survive. 23 (`u_ce_buf.fetch_previous` stuck at 0) changes only when the filter's reads get the
   serving macro, which the specification leaves free. 32 (`read_pointer[0]` stuck at 0 in the snapshot FIFO's
@@ -123,5 +122,5 @@ RUN=main` and `make eco RUN=main` ran the ECO round (flow/eco.tcl with flow/eco_
 flow/eco_clock.tcl, timed with sign-off's SPEF), which split those nets, repaired setup and hold, rerouted to 0
 violations and wrote run `main_eco`. `make signoff RUN=main_eco` runs the sign-off command and the project's
 scripts on it, and `make handoff RUN=main_eco` writes the hand-off views, which scripts/handoff_check.py passed
-(23 items). The run records "Clock tree: where the compute clock spreads", "Timing exceptions: what each one
+(23 items) on the database of the second ECO round. They were not written again for the third. The run records "Clock tree: where the compute clock spreads", "Timing exceptions: what each one
 covers" and "Size by unit" in runs/ give the clock tree, the exceptions and the size by unit.
