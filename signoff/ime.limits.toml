@@ -99,3 +99,10 @@ min = 1.0
 [[goal]]
 figure = "bench_cycles_per_sinr_pair"
 max = 8.0
+
+# outline fixed at RTL freeze
+# A 3:2 die at 56% starting utilization, derived from the one-lane netlist frozen at a067131:
+# 181.44 x 120.96 um.
+[[goal]]
+figure = "die_area_um2"
+max = 21947.0

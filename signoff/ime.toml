@@ -12,12 +12,6 @@ synth = "build/flow/$run/results/asap7/ime/base/1_2_yosys.v"
 odb = "build/flow/$run/results/asap7/ime/base/6_final.odb"
 gds = "build/flow/$run/results/asap7/ime/base/6_final.gds"
 
-# Outline fixed at RTL freeze
-# The die of flow/outline.mk, 181.44 x 120.96 um, derived from the one-lane netlist of a067131.
-[[goal]]
-figure = "die_area_um2"
-max = 21947.0
-
 # Functional mode
 [[mode]]
 name = "func"
