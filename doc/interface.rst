@@ -45,7 +45,7 @@ Ports
      - in
      - 1
      -
-     - 1 in scan modes. Bypasses the reset synchronizers and opens the clock gates.
+     - 1 in scan modes. Bypasses the reset synchronizers. The clock gates open on ``scan_en``.
    * - ``scan_en``
      - in
      - 1

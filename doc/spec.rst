@@ -409,12 +409,55 @@ Clock gating
 ------------
 
 The input shell (the ``re_`` and ``ce_`` port registers) and the output stage of ``ime_report`` run on the free
-clock. Every other unit sits behind its own ``ime_clock_gate`` (an LVT ``ICGx1`` cell), enabled from its valid or
-busy state. No gate enable comes from a port. The domain's synchronized reset is ORed into every gate enable, so
-that the synchronous resets behind the gates act during reset. Each macro clock is gated by access inside its
-wrapper, the read clock by the read enable, the write clock by the write enable and the report RAM's clock by its
-chip enable. The test enable of every gate is driven from ``scan_en`` and ``test_mode``, so every gate is
-open in shift mode.
+clock, since they must see every cycle of their handshakes. So do the synchronizers and the handshake registers
+between the domains. Every other unit sits behind its own ``ime_clock_gate`` (an LVT ``ICGx1`` cell, instance
+``u_clock_gate``), enabled from its valid or busy state as the table below gives. No gate enable comes from a
+port. The domain's synchronized reset is ORed into every gate enable, so that the synchronous resets behind the
+gates act during reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - The gate is open while
+   * - ``ime_re_in``
+     - a held beat meets a READY buffer, a beat is in its second phase, stage 1 or the slot stage is valid, a
+       snapshot credit returns, or a burst starts
+   * - ``ime_ce_buf``
+     - an estimate write or a command is taken, a command is busy, the buffer is not OPEN, or a shadow copy is
+       pending or under way
+   * - ``ime_gold``
+     - a set's sequences are prepared (from ``prep_start`` to ``prep_done``), or the sequences step to the next
+       PRB
+   * - ``ime_residual``
+     - an RE enters, or the residual register holds a valid RE
+   * - ``ime_cov_lane``
+     - a residual enters, or either of its two stages holds one
+   * - ``ime_accum``
+     - a slot is in any of its stages, sets wait to be flushed, a discard comes, or the filter takes a snapshot
+   * - ``ime_filter``
+     - a snapshot waits, an entry is in its six cycles, a restart is held, pairs are in flight in the SINR stage,
+       or a serving word returns
+   * - ``ime_sinr``
+     - an entry arrives, any of its 24 cycle bits is set, or ``out_valid`` is 1
+   * - ``ime_report``
+     - a record pair arrives, its second record is held, or the queue holds records
+
+Each gate stays open for every edge that changes a register which is read later, such as a valid bit that falls
+or a residual that returns to 0. The valid bits that open a gate sit behind the same gate, because the gate is
+open in every cycle in which they are 1. The valid bits of ``ime_residual`` and ``ime_cov_lane`` have no reset.
+They copy the valid bit ahead of them, which is 0 in reset while the reset holds the gate open. Each stage of the
+covariance lane takes one more edge after its last valid residual, so that its sums return to 0. This matters
+because the accumulate stage can add the sums of a slot whose RE is not valid, and those sums must be 0.
+
+``ime_sinr`` stops its datapath registers between entries, and ``ime_gold`` stops its ``c_init`` pipeline after
+each preparation. No result changes, because an entry of ``ime_sinr`` reads only registers loaded within its own
+25 cycles, and the ``c_init`` pipeline settles before the preparation ends.
+
+Each macro clock is gated by access inside its wrapper, the read clock by the read enable, the write clock by the
+write enable and the report RAM's clock by its chip enable. The test enable of every gate is driven from
+``scan_en``, so every gate is open in shift mode.
 
 
 Scan

@@ -141,6 +141,7 @@ module ime #(
   logic [1:0]    lane_pilot_nbr1 [LANES];
   logic [1:0]    lane_pilot_nzp [LANES];
   logic [47:0]   lane_re [LANES];
+  logic          lane_e_valid [LANES];
   logic [55:0]   lane_e [LANES];
   logic signed [28:0] lane_r11 [LANES];
   logic signed [28:0] lane_r22 [LANES];
@@ -311,6 +312,7 @@ module ime #(
   ime_gold u_gold (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .prep_start     (prep_start),
     .subframe       (prep_subframe),
     .n_rb           (prep_rb_count),
@@ -407,6 +409,8 @@ module ime #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ime_residual u_residual (
       .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
       .in_valid     (lane_valid[lane]),
       .in_type      (lane_type),
       .in_j         (lane_j[lane]),
@@ -419,11 +423,15 @@ module ime #(
       .in_nbr1      (nbr1_word),
       .in_srv0      (srv0_word),
       .in_srv1      (srv1_word),
+      .out_valid    (lane_e_valid[lane]),
       .out_e        (lane_e[lane])
     );
 
     ime_cov_lane u_cov_lane (
       .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .in_valid(lane_e_valid[lane]),
       .in_e    (lane_e[lane]),
       .out_r11 (lane_r11[lane]),
       .out_r22 (lane_r22[lane]),
@@ -494,6 +502,7 @@ module ime #(
   ime_sinr u_sinr (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .in_valid (sinr_in_valid),
     .in_state (sinr_state),
     .in_srv0  (sinr_srv0),

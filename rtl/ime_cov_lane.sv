@@ -1,6 +1,9 @@
 // Covariance lane
 module ime_cov_lane (
   input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
+  input  logic               in_valid,
   input  logic        [55:0] in_e,
   output logic signed [28:0] out_r11,
   output logic signed [28:0] out_r22,
@@ -81,6 +84,11 @@ module ime_cov_lane (
     return bits;
   endfunction
 
+  logic unit_clock;
+  logic clock_enable;
+  logic rows_valid;
+  logic sums_valid;
+
   logic [13:0] e1i;
   logic [13:0] e1q;
   logic [13:0] e2i;
@@ -90,6 +98,25 @@ module ime_cov_lane (
   logic [13:0] multiplier [4][2];
   logic        negate [4];
   logic [WIDTH-1:0] result [4];
+
+  // Gate both stages until a zero residual has passed through them
+  // An invalid RE enters as a zero residual, and the accumulate stage can add the sums of its slot. Each stage
+  // therefore takes one more edge after its valid bit falls, which brings its sums back to 0. The valid bits need
+  // no reset, for the same reason as the residual's.
+  assign clock_enable = rst || in_valid || rows_valid || sums_valid;
+
+  ime_clock_gate u_clock_gate (
+    .clk    (clk),
+    .en     (clock_enable),
+    .test_en(scan_en),
+    .gclk   (unit_clock)
+  );
+
+  // Follow the residual through both stages
+  always_ff @(posedge unit_clock) begin
+    rows_valid <= in_valid;
+    sums_valid <= rows_valid;
+  end
 
   // Split residual by antenna
   assign e1i = in_e[13:0];
@@ -162,7 +189,7 @@ module ime_cov_lane (
     // the final netlist's registers then had no partner in the RTL.
     for (genvar index = 0; index < STAGE_ROWS; index++) begin : capture
       logic [WIDTH-1:0] stored;
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clock) begin
         stored <= front[STAGE1_LEVELS].row[index];
       end
     end
@@ -195,7 +222,7 @@ module ime_cov_lane (
   end
 
   // Register the four sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     out_r11 <= result[0];
     out_r22 <= result[1];
     out_rr12 <= result[2];

@@ -2,6 +2,7 @@
 module ime_gold (
   input  logic       clk,
   input  logic       rst,
+  input  logic       scan_en,
   input  logic       prep_start,
   input  logic [3:0] subframe,
   input  logic [6:0] n_rb,
@@ -90,6 +91,9 @@ module ime_gold (
   localparam logic [31*31-1:0] X2_JUMP = jump_masks(1600, X2_TAPS);
   localparam logic [30:0] X1_AT_START = jump(X1_START, jump_masks(1600, X1_TAPS));
 
+  logic       unit_clock;
+  logic       clock_enable;
+
   // Preparation control
   logic       preparing;
   logic [4:0] prep_count;
@@ -132,8 +136,19 @@ module ime_gold (
   logic [7:0] crs_bits [2][2];
   logic [3:0] csi_bits [4][2];
 
+  // Gate the unit while it prepares a set or steps to the next PRB
+  // The c_init pipeline settles within the preparation, so it needs no edge after it.
+  assign clock_enable = rst || prep_start || preparing || (prep_done && step);
+
+  ime_clock_gate u_clock_gate (
+    .clk    (clk),
+    .en     (clock_enable),
+    .test_en(scan_en),
+    .gclk   (unit_clock)
+  );
+
   // Count the preparation and its offset steps
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       preparing <= 1'b0;
       prep_done <= 1'b0;
@@ -173,7 +188,7 @@ module ime_gold (
   assign advance_all = offset_step || (prep_done && step);
 
   // Hold the configuration of the set
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (preparing && prep_count == '0) begin
       subframe_held <= subframe;
       delta <= 7'd110 - n_rb;
@@ -194,7 +209,7 @@ module ime_gold (
   assign issue_j = issue_index[0];
 
   // Split c_init = 2^10 (7 (ns + 1) + l + 1)(2 ID + 1) + 2 ID + 1, where 7 (ns + 1) + l + 1 = 14 sf + L + 8
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (issue) begin
       slot_term <= 8'(14 * subframe_held) + 8'(issue_first) + 8'(issue_j) + 8'd8;
       id_term <= {issue_id, 1'b1};
@@ -202,14 +217,14 @@ module ime_gold (
   end
 
   // Multiply in two halves
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     product_low <= slot_term * id_term[4:0];
     product_high <= slot_term * id_term[9:5];
     id_term_delayed <= id_term;
   end
 
   // Join the halves into c_init
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     c_init <= {18'(product_low) + {product_high, 5'd0}, id_term_delayed};
   end
 
@@ -218,7 +233,7 @@ module ime_gold (
                                                    : jump({3'd0, c_init}, X2_JUMP);
 
   // Load or advance the x1 windows
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (preparing && prep_count == 5'(FIRST_ISSUE)) begin
       crs_x1 <= delta[0] ? advance(X1_AT_START, 2, X1_TAPS) : X1_AT_START;
       csi_x1 <= X1_AT_START;
@@ -231,7 +246,7 @@ module ime_gold (
   // Load or advance the CRS x2 windows
   for (genvar neighbor = 0; neighbor < 2; neighbor++) begin : crs
     for (genvar j = 0; j < 2; j++) begin : symbol
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clock) begin
         if (write && write_index == 4'(2 * neighbor + j)) begin
           crs_x2[neighbor][j] <= loaded;
         end else if (advance_all) begin
@@ -245,7 +260,7 @@ module ime_gold (
   // Load or advance the CSI-RS x2 windows
   for (genvar process_index = 0; process_index < 4; process_index++) begin : csi
     for (genvar j = 0; j < 2; j++) begin : symbol
-      always_ff @(posedge clk) begin
+      always_ff @(posedge unit_clock) begin
         if (write && write_index == 4'(4 + 2 * process_index + j)) begin
           csi_x2[process_index][j] <= loaded;
         end else if (advance_all) begin

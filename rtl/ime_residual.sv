@@ -1,6 +1,8 @@
 // Residual of one resource element
 module ime_residual (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic        in_type,
   input  logic        in_j,
@@ -13,6 +15,7 @@ module ime_residual (
   input  logic [63:0] in_nbr1,
   input  logic [63:0] in_srv0,
   input  logic [63:0] in_srv1,
+  output logic        out_valid,
   output logic [55:0] out_e
 );
 
@@ -49,12 +52,25 @@ module ime_residual (
     return top != 4'b0000 && top != 4'b1111;
   endfunction
 
+  logic        unit_clock;
+  logic        clock_enable;
+
   logic [63:0] neighbor [2];
   logic [63:0] serving [2];
   logic [1:0]  pilot [2];
   logic        use_neighbor [2];
   logic        enable [2];
   logic [13:0] component [4];
+
+  // Gate the lane register while an RE enters or a residual is held
+  assign clock_enable = rst || in_valid || out_valid;
+
+  ime_clock_gate u_clock_gate (
+    .clk    (clk),
+    .en     (clock_enable),
+    .test_en(scan_en),
+    .gclk   (unit_clock)
+  );
 
   // Take the neighbor words on colliding CSI-IM REs and both serving words on NZP REs
   assign neighbor[0] = in_nbr0;
@@ -132,7 +148,10 @@ module ime_residual (
   end
 
   // Register the residual, zero for an invalid RE
-  always_ff @(posedge clk) begin
+  // The valid bit has no reset. It follows in_valid, which is low in reset, and while it is high the gate stays
+  // open for the edge that clears the residual.
+  always_ff @(posedge unit_clock) begin
+    out_valid <= in_valid;
     out_e <= in_valid ? {component[3], component[2], component[1], component[0]} : '0;
   end
 

@@ -5,6 +5,7 @@ module ime_sinr
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [95:0] in_state,
   input  logic [63:0] in_srv0,
@@ -127,10 +128,24 @@ module ime_sinr
     return count[0];
   endfunction
 
-  // Track entry cycles
+  logic unit_clock;
+  logic clock_enable;
   logic [23:0] cycle_valid;
 
-  always_ff @(posedge clk) begin
+  // Gate the unit from an entry's arrival until its records are out
+  // The datapath registers stop between entries. That changes no result, because every register that an entry
+  // reads is loaded within the entry's own 25 cycles.
+  assign clock_enable = rst || in_valid || (|cycle_valid) || out_valid;
+
+  ime_clock_gate u_clock_gate (
+    .clk    (clk),
+    .en     (clock_enable),
+    .test_en(scan_en),
+    .gclk   (unit_clock)
+  );
+
+  // Track entry cycles
+  always_ff @(posedge unit_clock) begin
     if (rst) begin
       cycle_valid <= '0;
       out_valid <= 1'b0;
@@ -150,7 +165,7 @@ module ime_sinr
   logic [11:0] entry_tag;
   logic entry_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (in_valid) begin
       cov_11 <= in_state[23:0];
       cov_22 <= in_state[47:24];
@@ -167,7 +182,7 @@ module ime_sinr
   logic signed [23:0] late_re12;
   logic signed [23:0] late_im12;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[7]) begin
       late_re12 <= cov_re12;
       late_im12 <= cov_im12;
@@ -204,7 +219,7 @@ module ime_sinr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     det_x <= det_left;
     if (det_negate) begin
       det_y <= -det_part;
@@ -222,7 +237,7 @@ module ime_sinr
     det_rows = compress(booth_rows(det_x, 33'(det_y), 24, 7), 8);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     det_sum <= det_rows[0][48:0];
     det_carry <= det_rows[1][48:0];
   end
@@ -253,7 +268,7 @@ module ime_sinr
     det_accumulated = compress(det_terms, 4);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     det_total_sum <= det_accumulated[0][48:0];
     det_total_carry <= det_accumulated[1][48:0];
   end
@@ -261,7 +276,7 @@ module ime_sinr
   // Resolve determinant
   logic signed [48:0] determinant;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     determinant <= det_total_sum + det_total_carry;
   end
 
@@ -297,7 +312,7 @@ module ime_sinr
   logic signed [15:0] second_left;
   logic signed [15:0] second_right;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     first_left <= power_2 ? h2_re : h1_re;
     second_left <= power_2 ? h2_im : h1_im;
     if (power_1) begin
@@ -325,7 +340,7 @@ module ime_sinr
     second_rows = compress(booth_rows(24'(second_left), 33'(second_right), 16, 8), 9);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     first_sum <= first_rows[0][32:0];
     first_carry <= first_rows[1][32:0];
     second_sum <= second_rows[0][32:0];
@@ -347,14 +362,14 @@ module ime_sinr
     second_mask = {33{negate_second}};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     serving_term <= (first_sum ^ first_mask) + (first_carry ^ first_mask) + (second_sum ^ second_mask) + (second_carry ^ second_mask) + {31'b0, negate_first, 1'b0} + {31'b0, negate_second, 1'b0};
   end
 
   // Select numerator operand
   logic signed [23:0] numerator_left;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     numerator_left <= ({24{cycle_valid[2] | cycle_valid[6]}} & cov_22)
                     | ({24{cycle_valid[3] | cycle_valid[7]}} & cov_11)
                     | ({24{cycle_valid[4]}} & cov_re12)
@@ -372,7 +387,7 @@ module ime_sinr
     term_rows = compress(booth_rows(numerator_left, serving_term, 24, 17), 18);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     term_sum <= term_rows[0];
     term_carry <= term_rows[1];
   end
@@ -404,7 +419,7 @@ module ime_sinr
     numerator_accumulated = compress(numerator_terms, 4);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     numerator_sum <= numerator_accumulated[0];
     numerator_carry <= numerator_accumulated[1];
   end
@@ -412,7 +427,7 @@ module ime_sinr
   // Resolve numerators 0 and 1
   logic signed [57:0] numerator;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[8] | cycle_valid[12]) begin
       numerator <= numerator_sum + numerator_carry;
     end
@@ -432,7 +447,7 @@ module ime_sinr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     lead_value <= normalize_input[56:0];
     lead_count <= leading_zeros({normalize_input[56:0], 7'b0});
     lead_nonpositive <= normalize_input[57] | (normalize_input == '0);
@@ -443,7 +458,7 @@ module ime_sinr
   logic [5:0] top_exponent;
   logic top_nonpositive;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     top_bits <= 17'((lead_value << lead_count) >> 40);
     top_exponent <= 6'd56 - lead_count;
     top_nonpositive <= lead_nonpositive;
@@ -462,7 +477,7 @@ module ime_sinr
   end
 
   // Renormalize when rounding reaches 2^16
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[11] | cycle_valid[12] | cycle_valid[15]) begin
       norm_mantissa <= next_mantissa;
       norm_exponent <= top_exponent + 6'(rounded[16]);
@@ -480,7 +495,7 @@ module ime_sinr
     seed_entry = recip_seed(next_mantissa[14:9]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[11]) begin
       norm_seed <= seed_entry[13:0];
     end
@@ -491,7 +506,7 @@ module ime_sinr
   logic [5:0] first_exponent;
   logic first_nonpositive;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[13]) begin
       first_mantissa <= norm_mantissa;
       first_exponent <= norm_exponent;
@@ -518,7 +533,7 @@ module ime_sinr
   logic [16:0] shared_left;
   logic [15:0] shared_right;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[12]) begin
       det_exponent <= norm_exponent;
       det_nonpositive <= norm_nonpositive;
@@ -546,7 +561,7 @@ module ime_sinr
     shared_rows = compress(booth_rows(24'(shared_left), 33'(shared_right), 17, 8), 9);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     shared_sum <= shared_rows[0][31:0];
     shared_carry <= shared_rows[1][31:0];
   end
@@ -557,7 +572,7 @@ module ime_sinr
   logic quotient_det_nonpositive;
   logic quotient_num_nonpositive;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     quotient <= 18'((shared_sum + shared_carry) >> 13);
     if (cycle_valid[18]) begin
       quotient_exponent <= 7'(first_exponent) - 7'(det_exponent);
@@ -595,7 +610,7 @@ module ime_sinr
   logic log_det_nonpositive;
   logic log_num_nonpositive;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     log_index <= 7'(quotient_rounded >> 8);
     log_exponent <= quotient_exponent - 7'(!quotient_large) + 7'(quotient_rounded[16]);
     log_det_nonpositive <= quotient_det_nonpositive;
@@ -607,7 +622,7 @@ module ime_sinr
   logic scale_det_nonpositive;
   logic scale_num_nonpositive;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     log_value <= {log_exponent, log2_frac(log_index)};
     scale_det_nonpositive <= log_det_nonpositive;
     scale_num_nonpositive <= log_num_nonpositive;
@@ -626,7 +641,7 @@ module ime_sinr
     scale_sum = (scale_input <<< 16) - (scale_input <<< 14) + (scale_input <<< 7) + (scale_input <<< 5) + (scale_input <<< 3) + scale_input + 36'sh2_0000;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     decibel <= 18'(scale_sum >>> 18);
     decibel_det_nonpositive <= scale_det_nonpositive;
     decibel_num_nonpositive <= scale_num_nonpositive;
@@ -663,7 +678,7 @@ module ime_sinr
   logic [11:0] late_tag;
   logic late_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[7]) begin
       middle_tag <= entry_tag;
       middle_first <= entry_first;
@@ -679,7 +694,7 @@ module ime_sinr
   logic port0_nonpositive;
   logic port0_saturated;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[22]) begin
       port0_value <= result_value;
       port0_nonpositive <= result_nonpositive;
@@ -688,7 +703,7 @@ module ime_sinr
   end
 
   // Present both records
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clock) begin
     if (cycle_valid[23]) begin
       out_rec0 <= {late_tag[11:8], late_first, port0_saturated, port0_nonpositive, late_tag[7:0], 1'b0, port0_value};
       out_rec1 <= {late_tag[11:8], late_first, result_saturated, result_nonpositive, late_tag[7:0], 1'b1, result_value};

@@ -20,6 +20,8 @@ module ime_tb;
   localparam int IDLE_LIMIT = 50000;
   localparam int CFG_TIMEOUT = 2000;
   localparam int DRAIN_CYCLES = 400;
+  localparam int IDLE_SETTLE_CYCLES = 64;
+  localparam int IDLE_STRETCH_CYCLES = 300;
   localparam int RESET_CYCLES = 4;
   localparam int COPY_RESET_CYCLES = 8;
 
@@ -135,6 +137,7 @@ module ime_tb;
   int errors = 0;
   int idle_cycles = 0;
   bit checks_on = 1'b0;
+  bit idle_stretch = 1'b0;
   real last_cfg_edge_ns = 0.0;
 
   // stream control, written by the main sequence with nonblocking assignments
@@ -1414,6 +1417,30 @@ module ime_tb;
     end_scenario(scenario);
   endtask
 
+  // Hold every input idle once the run has drained. No record may come out, and idle_stretch marks the
+  // stretch for the clock gate check of ime_gate_tb, which sees inside the design.
+  task automatic hold_idle();
+    int records_before;
+    records_before = records_seen;
+    repeat (IDLE_SETTLE_CYCLES) @(posedge clk);
+    $display("idle: %0d cycles with no input from cycle %0d", IDLE_STRETCH_CYCLES, cycle);
+    idle_stretch <= 1'b1;
+    repeat (IDLE_STRETCH_CYCLES) begin
+      @(posedge clk);
+      if (re_valid || ce_valid || cfg_req) begin
+        fail("an input is active in the idle stretch");
+      end
+      if (rpt_valid) begin
+        fail($sformatf("record %s presented in the idle stretch", record_text(rpt_data)));
+      end
+    end
+    idle_stretch <= 1'b0;
+    @(posedge clk);
+    if (records_seen != records_before) begin
+      fail($sformatf("%0d records taken in the idle stretch", records_seen - records_before));
+    end
+  endtask
+
   // Print the workload figures and hold them to the specification.
   task automatic report_throughput();
     real re_per_cycle;
@@ -1571,6 +1598,11 @@ module ime_tb;
           check_leads();
         end
       end
+    end
+
+    // Leave the workload run without the idle stretch, since its activity over the whole run gives the power.
+    if (test != "workload") begin
+      hold_idle();
     end
 
     // verdict

@@ -25,18 +25,25 @@ if [ ${#runs[@]} -eq 0 ]; then
         "+test=errors" "+test=switch" "+test=stalls" "+test=reset_compute" "+test=reset_config"
         "+test=reset_both +verilator+rand+reset+2")
 fi
+# let IME_BENCH_TOP=ime_gate_tb build the clock gate check, which sees inside the design, around the bench
+top=${IME_BENCH_TOP:-ime_tb}
+bench_files=(tb/ime_tb.sv)
+if [ "$top" != ime_tb ]; then
+  bench_files+=("tb/$top.sv")
+fi
+
 models=()
 for model in tb/models/*.v tb/models/*.sv; do
   [ -f "$model" ] && models+=("$model")
 done
 
 # build
-echo "bench: building with Verilator (${#design_files[@]} design files, ${#models[@]} models)"
+echo "bench: building $top with Verilator (${#design_files[@]} design files, ${#models[@]} models)"
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-     --x-initial unique --x-assign unique --top-module ime_tb --build-jobs 2 \
-     --Mdir "$build/obj" -o ime_tb -Irtl \
-     "${design_files[@]}" "${models[@]}" tb/ime_tb.sv > "$build/build.log" 2>&1; then
+     --x-initial unique --x-assign unique --top-module "$top" --build-jobs 2 \
+     --Mdir "$build/obj" -o "$top" -Irtl \
+     "${design_files[@]}" "${models[@]}" "${bench_files[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "bench: build failed, see $build/build.log"
   exit 1
@@ -58,7 +65,7 @@ for plusargs in "${runs[@]}"; do
   log="$build/run.$(echo "$name" | tr '=,+/' '___-').log"
   echo "bench: run $name"
   run_start=$(date +%s%3N)
-  "$build/obj/ime_tb" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
+  "$build/obj/$top" +verilator+seed+1 $plusargs +period_ns="$period" > "$log" 2>&1
   code=$?
   milliseconds=$(( $(date +%s%3N) - run_start ))
 
