@@ -19,7 +19,22 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: bench synth outline views floorplan sources global_place place cts route gds eco signoff ci early check clean
+.PHONY: bench synth outline views floorplan sources global_place place cts route gds eco signoff ci early check clean FORCE
+
+# Content stamps
+# A stage depends on a stamp of its sources and settings, which is written again only when their content
+# changes. A fresh checkout of the same files then starts no stage again, whatever the files' dates.
+STAMPS := $(WORK)/stamps
+SOURCES_synth := $(RTL) $(SDC) flow/config.mk
+SETTINGS_synth := $(DONT_USE) lanes $(LANES)
+SOURCES_floorplan := flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LIBRARY)
+SOURCES_global_place := flow/place.tcl flow/pins.tcl $(LIBRARY)
+SOURCES_cts := flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl $(LIBRARY)
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SOURCES_$*); echo 'settings: $(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: sources of $* changed"; fi
 
 # Macro views for sign-off
 VIEWS := build/views/fakeregfile_128x64.lib build/views/fakeram7_256x32.lib
@@ -33,10 +48,16 @@ build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_vie
 bench: $(VIEWS)
 	signoff run signoff/ime.toml --only lock,design,bench
 
+# Clock gates closed in the idle stretch of every run
+# The check reads the gate enables by hierarchy, so it runs on the RTL only, in a build folder of its own.
+.PHONY: gates
+gates:
+	IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh
+
 # Synthesis
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(RTL) $(SDC) flow/config.mk
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@awk '/design hierarchy/ { whole = 1 } whole && /cells$$/ { print "synth: " $$1 " cells, " $$2 " um2 with macros"; exit }' \
 		$(WORK)/reports/asap7/ime/base/synth_stat.txt
@@ -48,7 +69,7 @@ outline: $(RESULTS)/1_synth.odb
 # Floorplan, macros, pins, power grid and scan swap
 floorplan: $(RESULTS)/2_floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LIBRARY)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-floorplan
 
 # Supply feed points for signoff/ime.toml
@@ -58,7 +79,7 @@ sources: $(RESULTS)/2_floorplan.odb
 # Global placement and scan stitching
 global_place: $(RESULTS)/3_3_place_gp.odb
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/place.tcl flow/pins.tcl $(LIBRARY)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
@@ -70,7 +91,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # Clock tree and repair
 cts: $(RESULTS)/4_cts.odb
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl $(LIBRARY)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 
 # Routing
@@ -96,9 +117,12 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ime,.gds .lef .v _ss.lib _ff.lib _ss.spe
 VIEW_SESSION = IME_FINAL=$(FINAL) IME_HANDOFF=$(abspath $(HANDOFF)) FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init -no_splash -threads 1
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views of $(FINAL).odb in $(HANDOFF)"
-	$${PYTHON_EXE:-python3} scripts/handoff_check.py $(HANDOFF)
+	status=0; \
+	$${PYTHON_EXE:-python3} scripts/handoff_check.py $(HANDOFF) || status=1; \
+	IME_MODEL_OUT=build/model_check_$(RUN) scripts/model_check.sh $(HANDOFF) || status=1; \
+	exit $$status
 
 $(FINAL).odb:
 	@echo "handoff: no final database $@, run make gds RUN=$(RUN) first"; exit 1
@@ -141,13 +165,18 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
 
 # Sign-off's SPEF of the run, named by the flow's corners
 .PHONY: eco_spef
-eco_spef: $(VIEWS)
-	signoff run signoff/ime.toml -D run=$(RUN) --only parasitics --out $(ECO_SPEF)
-	cp $(ECO_SPEF)/parasitics/SS.spef $(ECO_SPEF)/slow.spef
-	cp $(ECO_SPEF)/parasitics/FF.spef $(ECO_SPEF)/fast.spef
+eco_spef: $(ECO_SPEF)/slow.spef
 
-eco: $(RESULTS)/5_route.odb $(ECO_EDITS) flow/eco.tcl flow/eco_clock.tcl
-	@test -f "$(ECO_SPEF)/slow.spef" || { echo "eco: no sign-off SPEF in '$(ECO_SPEF)', set ECO_SPEF"; exit 1; }
+$(ECO_SPEF)/slow.spef: $(RESULTS)/6_final.gds $(VIEWS)
+	signoff run signoff/ime.toml -D run=$(RUN) -j $(NUM_CORES) --only parasitics --out $(ECO_SPEF)
+	cp $(ECO_SPEF)/parasitics/FF.spef $(ECO_SPEF)/fast.spef
+	cp $(ECO_SPEF)/parasitics/SS.spef $(ECO_SPEF)/slow.spef
+
+SOURCES_eco := $(ECO_EDITS) flow/eco.tcl $(LIBRARY)
+SETTINGS_eco := $(ECO_EDITS)
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ECO_SPEF)/slow.spef $(STAMPS)/eco.sha
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/asap7/ime/base $(ECO_WORK)/reports/asap7/ime/base
 	cp $(RESULTS)/1_synth.sdc $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
@@ -156,30 +185,33 @@ eco: $(RESULTS)/5_route.odb $(ECO_EDITS) flow/eco.tcl flow/eco_clock.tcl
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
 
-# The signed-off layout from a clean checkout
-# The flow to GDS, sign-off's SPEF of that layout, the ECO round on it, and then the sign-off of the ECO run
-# with the project's scripts, each as its own target above.
-.PHONY: final
-final:
-	$(MAKE) gds RUN=$(RUN)
-	$(MAKE) eco_spef RUN=$(RUN)
-	$(MAKE) eco RUN=$(RUN)
-	$(MAKE) signoff RUN=$(RUN)_eco
+# Sign-off from a clean checkout
+# make signoff builds the run to GDS, extracts it with sign-off's rules, runs the ECO round on it, and signs off
+# the ECO run with the project's scripts. Every stage runs at SIGNOFF_CORES threads whatever NUM_CORES says,
+# because the placer, the tree builder and the router give the same result again only at the same count.
+# make final is another name for it.
+SIGNOFF_CORES := 8
 
-# Sign-off
+.PHONY: final signoff-run
+signoff final:
+	$(MAKE) eco RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) signoff-run RUN=$(RUN)_eco NUM_CORES=$(SIGNOFF_CORES)
+
+# Sign-off of one run as it stands
 # The project's own scripts run after the command whatever it found, and the recipe fails if any of them
 # fails. Its first line names no $(MAKE), so that make -n only prints it.
-# SIGNOFF_ARGS passes options such as --record to the command.
+# SIGNOFF_ARGS passes options such as --record or --release to the command.
 # An ECO run has no earlier stages of its own, so it is signed off as make eco left it, and the floorplan
 # check reads the placed database of the run that the ECO round started from.
 SIGNOFF_NEEDS := $(if $(filter %_eco,$(RUN)),,$(RESULTS)/6_final.gds)
-signoff: $(SIGNOFF_NEEDS) $(VIEWS)
+signoff-run: $(SIGNOFF_NEEDS) $(VIEWS)
 	status=0; \
-	signoff run signoff/ime.toml -D run=$(RUN) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ime.toml -D run=$(RUN) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	scripts/xcheck.sh $(RESULTS)/6_final.v || status=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.v || status=1; \
 	scripts/targets.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/exceptions.sh $(RESULTS)/6_final.odb || status=1; \
+	IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh || status=1; \
 	exit $$status
 	$(MAKE) check RUN=$(patsubst %_eco,%,$(RUN))
 
@@ -206,6 +238,7 @@ check-targets: $(VIEWS)
 # Continuous integration
 ci: $(VIEWS)
 	signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants -j 8
+	$(MAKE) gates
 	$(MAKE) global_place
 	$(MAKE) early
 	$(MAKE) check

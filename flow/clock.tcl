@@ -20,37 +20,27 @@ proc ime::beside_pin {cell macro iterm offset} {
     $cell setPlacementStatus PLACED
 }
 
-# Take the macro clock gates off the tree and give each macro clock pin a leaf buffer
+# Take the macro clock gates off the tree and size them for their pins
 # The tree builder puts whatever clocks an SRAM on a macro tree of its own and pads it with delay buffers,
 # which clocked the SRAMs 200 ps after the flip-flops that write them. Each macro clock comes from its own
-# clock gate, so the gate's clock input leaves the net here and joins the nearest leaf of the register tree
-# once that is built. A macro clock pin loads 25 fF, on which the wrappers' ICGx1 gave 310 ps of slew at SS,
-# so a BUFx12 beside the pin drives it, with the gate next to the buffer in the channel.
+# clock gate, so the gate's clock input leaves the net here and joins the register tree once that is built,
+# at the point that gives the macro its place in the window after the registers. A macro clock pin loads
+# 25 fF, on which the wrappers' ICGx1 gave 310 ps of slew at SS, so the gate becomes an ICGx5 (about 49 ps)
+# and is placed beside the pin in the channel.
 set ::ime::macro_gates {}
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster $::ime::macro_gate_master]
 foreach inst [concat [ime::instances_of $::ime::regfile] [ime::instances_of $::ime::ram]] {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} {
             continue
         }
-        set gated [$iterm getNet]
-        foreach driver [$gated getITerms] {
+        foreach driver [[$iterm getNet] getITerms] {
             set gate [$driver getInst]
             if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
                 continue
             }
-
-            # Insert the leaf buffer
-            # Name the buffer apart from its net, because Verilog readers refuse an instance and a net of one name
-            set name "[$inst getName]_[[$iterm getMTerm] getName]_leaf"
-            set buffer [odb::dbInst_create [ime::block] $buffer_master "${name}_buffer"]
-            set leaf [odb::dbNet_create [ime::block] $name]
-            $iterm disconnect
-            [$buffer findITerm A] connect $gated
-            [$buffer findITerm Y] connect $leaf
-            $iterm connect $leaf
-            ime::beside_pin $buffer $inst $iterm 0
-            ime::beside_pin $gate $inst $iterm [[$buffer getMaster] getWidth]
+            $gate swapMaster $gate_master
+            ime::beside_pin $gate $inst $iterm 0
 
             # Free the gate's clock input
             set input [$gate findITerm CLK]
@@ -59,4 +49,4 @@ foreach inst [concat [ime::instances_of $::ime::regfile] [ime::instances_of $::i
         }
     }
 }
-puts "clock: took [llength $::ime::macro_gates] macro clock gates off the tree and gave their pins leaf buffers"
+puts "clock: took [llength $::ime::macro_gates] macro clock gates off the tree as $::ime::macro_gate_master"

@@ -4,7 +4,8 @@
 # registers then arrive early or late together. After the tree is built, each register clock gate of clk whose
 # registers arrive on average more than ime::balance_limit ps from the free registers' mean is moved: an early
 # gate gets a buffer ahead of its clock input, and a late one takes its clock from one tree level higher.
-# The macro clock gates are left alone, since the macros are clocked a leaf later by design.
+# The macro clock gates are not on the tree yet. Each is hung afterwards on the tree net near it that puts its
+# macro pins nearest ime::macro_offset after the registers' mean.
 
 namespace eval ime {
     variable balance_limit 6.0
@@ -151,4 +152,93 @@ proc ime::balance_clock_gates {} {
             [$inst getName] [llength $pins] $offset $action]
     }
     puts "clock: balanced $count of [llength $gates] register clock gates"
+}
+
+# List the tree nets of clk below the port, each with the buffer or inverter that drives it
+proc ime::tree_nets {} {
+    set found {}
+    set nets [list [[[ime::block] findBTerm clk] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend found [list $output $inst]
+                    lappend nets $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Mean offset of a gate's macro clock pins from a reference in ps
+proc ime::macro_offset {gate reference} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {![llength $pins]} {
+        error "clock: [$gate getName] drives no macro clock pin"
+    }
+    return [expr {[ime::mean_arrival $pins] - $reference}]
+}
+
+# Hang each macro clock gate on the nearby tree net that places its macro best
+# The nearest ime::macro_tries tree nets are tried one by one with placement parasitics. A prediction from
+# the tree's arrivals alone missed by 10 to 20 ps, since a farther net's wire and the load it adds to that
+# net's driver both count.
+proc ime::hang_macro_gates {inputs} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    lassign [ime::clock_groups] free gates
+    set registers $free
+    foreach gate $gates {
+        lappend registers {*}[lindex $gate 1]
+    }
+    set reference [ime::mean_arrival $registers]
+    puts [format "clock: %d registers arrive at %.1f ps on average" [llength $registers] $reference]
+    set tree [ime::tree_nets]
+    foreach input $inputs {
+        set gate [$input getInst]
+        lassign [$gate getLocation] x y
+
+        # Gather the nearest tree nets
+        set nearby {}
+        foreach entry $tree {
+            lassign $entry net driver
+            lassign [$driver getLocation] bx by
+            lappend nearby [list $net [expr {abs($bx - $x) + abs($by - $y)}]]
+        }
+        set nearby [lrange [lsort -integer -index 1 $nearby] 0 [expr {$::ime::macro_tries - 1}]]
+
+        # Try each net and keep the best
+        set best ""
+        foreach entry $nearby {
+            set net [lindex $entry 0]
+            $input connect $net
+            estimate_parasitics -placement
+            set offset [ime::macro_offset $gate $reference]
+            $input disconnect
+            set miss [expr {abs($offset - $::ime::macro_offset)}]
+            if {$best eq "" || $miss < $best_miss} {
+                set best $net
+                set best_miss $miss
+                set best_offset $offset
+            }
+        }
+        $input connect $best
+        puts [format "clock: %-40s on %-24s %+6.1f ps from the registers' mean, of %d nets" \
+            [$gate getName] [$best getName] $best_offset [llength $nearby]]
+    }
+    estimate_parasitics -placement
+    puts "clock: hung [llength $inputs] macro clock gates on the tree"
 }

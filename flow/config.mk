@@ -32,6 +32,14 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ABC_CLOCK_PERIOD_IN_PS = 904.2
 export CORNER = WC
 
+# Lane count
+# LANES on the make command line sets the top's parameter for a trial synthesis, and without it the RTL's
+# default of 1 stands.
+ifneq ($(filter-out 1 2,$(LANES)),)
+$(error LANES is '$(LANES)', but the block takes 1 or 2 lanes)
+endif
+export VERILOG_TOP_PARAMS = $(if $(LANES),LANES $(LANES))
+
 # Corners for repair
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,8 +1,5 @@
 # Khulna-IME ECO repair
 
-# Move the late macro clock gates
-source [file join $::env(IME_ROOT) flow eco_clock.tcl]
-
 # Escape the brackets of a name for get_pins and get_nets
 proc ime::escape {name} {
     return [string map {[ \\[ ] \\]} $name]

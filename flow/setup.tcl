@@ -16,6 +16,14 @@ namespace eval ime {
     variable halo 1.08
     variable channel 8.64
 
+    # Macro clock gates
+    # The specification puts every macro clock pin 30 to 80 ps after the registers' mean at SS. With gates
+    # like these on the nearest register leaves, the tree stage's estimate read 47 to 52 ps and sign-off's
+    # extraction of run main_eco 57 to 78 ps, so the tree aims each gate at 36 ps on its estimate.
+    variable macro_gate_master ICGx5_ASAP7_75t_L
+    variable macro_offset 36.0
+    variable macro_tries 4
+
     # Scan chains per clock
     variable clk_chains {0 1 2 3 4 5 6}
     variable cfg_clk_chains {7}

@@ -170,7 +170,7 @@ figure or the run did not reach it.
      - 11,200
      - :doc:`one-lane`
    * - ``size_lanes2``
-     - a067131 with ``LANES`` = 2, a copy outside the repository
+     - a067131 with ``LANES`` = 2 (``make synth RUN=size_lanes2 LANES=2``)
      - synthesis, 82,976 cells
      - \-
      - \-

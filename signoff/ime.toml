@@ -4,8 +4,9 @@ include = "signoff/ime.limits.toml"
 design = "design.json"
 
 # Flow run under build/flow
+# The released layout is the ECO round on run main, which make signoff builds.
 [vars]
-run = "main"
+run = "main_eco"
 
 [files]
 synth = "build/flow/$run/results/asap7/ime/base/1_2_yosys.v"

@@ -71,7 +71,7 @@ for plusargs in "${runs[@]}"; do
 
   # pass a run whose own last line is BENCH PASS and which printed no failure
   last=$(grep -v -E '^- (Verilator|S i m|.*: Verilog )|^FIGURE ' "$log" | grep -v '^[[:space:]]*$' | tail -n 1)
-  grep '^FIGURE ' "$log" | sed 's/^/      /'
+  grep -E '^(FIGURE|gates:) ' "$log" | sed 's/^/      /'
   if [ "$last" = "BENCH PASS" ] && [ $code -eq 0 ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' "$log"; then
     printf 'bench: PASS %s (%d ms)\n' "$name" "$milliseconds"
   else

@@ -60,12 +60,16 @@ The run record "One lane: freeze, outline and layout" in runs/ describes the run
 | No unknown control output after reset | none | none | scripts/xcheck.sh |
 | Timing exceptions cover only what they name | all | 6 of 6 in each mode | scripts/exceptions.sh |
 
-Throughput, coverage and mutants are independent of the layout. After the freeze at a067131 one RTL change
-followed, for a failing test:
+Throughput, coverage and mutants are independent of the layout.
+
+### Changes after freeze
+
+The RTL was frozen at a067131. These changes followed:
 
 | Commit | Change | Reason |
 |---|---|---|
 | 0fd02d1 | With one lane the accumulate stage holds the first RE's products until the second's arrive and writes the set once a beat | the one-lane RTL clamped each RE on its own, where the specification clamps a beat's sum once; the saturation run's new beats of opposite signs fail on a067131 |
+| 64a4227 | `ime_sinr`, `ime_gold`, `ime_residual` and `ime_cov_lane` each sit behind their own `ime_clock_gate`, opened by their valid or busy state and the synchronized reset; records and cycle counts are unchanged | review finding: the specification's Clock gating and the requirement of clock gating throughout; about 2,500 of the 3,147 ungated compute register clock pins sat in these four units |
 
 ## Known weaknesses
 
@@ -111,6 +115,12 @@ placement, `signoff run --early` on the placed database and scripts/check_floorp
 | `make handoff` | GDS, LEF, netlist, Liberty for SS and FF, SPEF, functional SDC and the SRAM power assumption in build/handoff, then scripts/handoff_check.py on them |
 | `make pictures` | the placement and routing pictures in doc/images from the run's final database |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
+
+The clock gate check reads the gate enables inside the design, so it can't be part of the sign-off testbench,
+which also runs on the netlists. Run it with `IME_BENCH_TOP=ime_gate_tb tb/run_bench.sh`. It repeats the
+testbench's runs and fails a run in which any of 26 clock gates opens during the 300 idle cycles at its end.
+The workload run has no such stretch, because its whole activity gives the power. The two status gates are left
+out, since the status is sent continuously.
 
 ## What was run
 
