@@ -19,9 +19,9 @@ namespace eval ime {
     # Macro clock gates
     # The specification puts every macro clock pin 30 to 80 ps after the registers' mean at SS. With gates
     # like these on the nearest register leaves, the tree stage's estimate read 47 to 52 ps and sign-off's
-    # extraction of run main_eco 57 to 78 ps, so the tree aims each gate at 36 ps on its estimate.
+    # extraction of run main_eco 39 to 61 ps, so the tree aims each gate at the middle of the window.
     variable macro_gate_master ICGx5_ASAP7_75t_L
-    variable macro_offset 36.0
+    variable macro_offset 55.0
     variable macro_tries 4
 
     # Scan chains per clock

@@ -28,10 +28,7 @@ if {![file exists $odb]} {
 read_db $odb
 source $root/flow/setup.tcl
 if {[info exists ::env(IME_SPEF)] && $::env(IME_SPEF) ne ""} {
-    set divider [lindex [exec grep -m1 DIVIDER $::env(IME_SPEF)] 1]
-    sta::set_path_divider $divider
     read_spef $::env(IME_SPEF)
-    sta::set_path_divider /
     set parasitics [file tail $::env(IME_SPEF)]
 } else {
     set_wire_rc -signal -layer M3

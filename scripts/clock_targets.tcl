@@ -67,10 +67,7 @@ if {![file exists $spef]} {
     missing "no parasitics at $spef"
 }
 read_db $odb
-set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-sta::set_path_divider $divider
 read_spef $spef
-sta::set_path_divider /
 puts "clocks: $tag, [file tail $odb] with [file tail $spef]"
 
 # Note every clock-path slew limit that the SDC sets

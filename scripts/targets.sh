@@ -55,6 +55,11 @@ failed=0
 for run in "${runs[@]}"; do
   log="$build/$run.log"
   grep -E '^(PASS|FAIL|REPORT) ' "$log"
+  if grep -q 'STA-1650' "$log"; then
+    grep -m 3 'STA-1650' "$log"
+    echo "FAIL $run: the parasitics name nets that the database does not have, see $log"
+    failed=1
+  fi
   if [ "$(cat "$build/$run.rc" 2>/dev/null)" != 0 ]; then
     grep -m 3 -E '^(Error|\[ERROR)' "$log"
     echo "FAIL $run: the session stopped with status $(cat "$build/$run.rc" 2>/dev/null), see $log"
