@@ -124,3 +124,48 @@ The configuration tree has no skew target. Its 58.5 ps at SS is 1.4% of its 4,06
 port skew check passed on it. The worst slew on any clock-tree pin was 121.5 ps at SS, at the input of the
 root buffer, which the port drives, and sign-off's clock slew check at the register and macro pins read at most
 38.4 ps at TT against 60 ps.
+
+Correction: gated tree nets without parasitics
+----------------------------------------------
+
+The figures above that rest on sign-off's extraction were read wrongly. scripts/clock_spread.tcl and
+scripts/clock_targets.tcl set the SPEF's divider (``|``) before read_spef. The tree builder names the nets
+below a clock gate after the gate's net, such as ``clknet_leaf_70_u_ce_buf/unit_clock``, and the database
+holds that name with an escaped slash. With the divider set, every such net failed to match and was timed
+without its wires. OpenSTA warned about 1,000 times (STA-1650), and neither script failed on it. Every
+register behind a gate therefore read early. The placement estimates, which need no SPEF, were not affected.
+
+Read with the default divider, sign-off's extraction of the one-lane ``main_eco`` (third ECO round) gives the
+figures below, with no warning. scripts/targets.sh now fails a session that prints STA-1650. Given the SPEF of
+run ``main`` against the database of ``main_eco``, it printed::
+
+    [WARNING STA-1650] build/checks/parasitics_main/slow.spef line 253877, net u_ce_buf/u_ce_nbr0/u_macro_wclk_leaf not found.
+    FAIL shift.SS: the parasitics name nets that the database does not have, see build/targets/shift.SS.log
+    TARGETS FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ``clk`` at SS
+     - Read with the divider set
+     - Read with the default divider
+   * - Register clock pins
+     - 291.6 to 340.6 ps, mean 311.8
+     - 310.8 to 348.4 ps, mean 329.3
+   * - Register skew
+     - 49.0 ps
+     - 37.6 ps
+   * - Macro clock pins after the registers' mean
+     - 56.9 to 78.2 ps
+     - 39.3 to 60.7 ps
+   * - Macro clock pin spread
+     - 21.3 ps
+     - 21.3 ps
+
+At FF the registers span 172.3 to 202.6 ps and the macro pins 210.1 to 232.2 ps. The ``cfg_clk`` registers
+span 214.6 to 252.6 ps at SS (38.1 ps) and 119.0 to 142.4 ps at FF. So the gated branches do not come early
+once extracted, as the section on the gate balance said. They arrive 0 to 14 ps after the ungated mean at SS.
+The register skew target was met with 12.4 ps to spare, not 1.0 ps, and the macro pins with 9.3 ps above the
+lower bound and 19.3 ps below the upper one. The tree stage's placement estimate for such gates on the nearest
+register leaves read 47 to 52 ps, close to the extraction, so flow/setup.tcl aims the macro gates at 55 ps,
+the middle of the window.
