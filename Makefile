@@ -108,11 +108,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # Hand-off views for the modem top
-# They are written from the run's final database as it stands, so that an edit elsewhere does not start the
-# flow again, and make gds comes first. A run other than main writes to a folder of its own.
+# They are written from the final database of the run's ECO round, the run that make signoff signs off, as
+# it stands, so that an edit elsewhere does not start the flow again. The released run main_eco writes to
+# build/handoff, any other to a folder of its own.
 .PHONY: handoff
-HANDOFF ?= build/$(if $(filter main,$(RUN)),handoff,handoff_$(RUN))
-FINAL := $(RESULTS)/6_final
+HANDOFF_RUN := $(if $(filter %_eco,$(RUN)),$(RUN),$(RUN)_eco)
+HANDOFF ?= build/$(if $(filter main_eco,$(HANDOFF_RUN)),handoff,handoff_$(HANDOFF_RUN))
+FINAL := $(CURDIR)/build/flow/$(HANDOFF_RUN)/results/asap7/ime/base/6_final
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ime,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _power.txt)
 VIEW_SESSION = IME_FINAL=$(FINAL) IME_HANDOFF=$(abspath $(HANDOFF)) FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init -no_splash -threads 1
@@ -121,15 +123,15 @@ handoff: $(HANDOFF_VIEWS) $(VIEWS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views of $(FINAL).odb in $(HANDOFF)"
 	status=0; \
 	$${PYTHON_EXE:-python3} scripts/handoff_check.py $(HANDOFF) || status=1; \
-	IME_MODEL_OUT=build/model_check_$(RUN) scripts/model_check.sh $(HANDOFF) || status=1; \
+	IME_MODEL_OUT=build/model_check_$(HANDOFF_RUN) scripts/model_check.sh $(HANDOFF) || status=1; \
 	exit $$status
 
 $(FINAL).odb:
-	@echo "handoff: no final database $@, run make gds RUN=$(RUN) first"; exit 1
+	@echo "handoff: no final database $@, run make signoff RUN=$(patsubst %_eco,%,$(HANDOFF_RUN)) first"; exit 1
 
 # Refuse a layout older than the database, which an edit of 6_final.odb after make gds leaves behind
 $(HANDOFF)/ime.gds: $(FINAL).odb
-	@test $(FINAL).gds -nt $(FINAL).odb || { echo "handoff: $(FINAL).gds is older than its database, run make gds RUN=$(RUN)"; exit 1; }
+	@test $(FINAL).gds -nt $(FINAL).odb || { echo "handoff: $(FINAL).gds is older than its database, run make eco RUN=$(patsubst %_eco,%,$(HANDOFF_RUN))"; exit 1; }
 	@mkdir -p $(@D)
 	cp $(FINAL).gds $@
 	@echo "handoff: wrote $@"
