@@ -193,9 +193,11 @@ proc ime::macro_offset {gate reference} {
 }
 
 # Hang each macro clock gate on the nearby tree net that places its macro best
-# The nearest ime::macro_tries tree nets are tried one by one with placement parasitics. A prediction from
-# the tree's arrivals alone missed by 10 to 20 ps, since a farther net's wire and the load it adds to that
-# net's driver both count.
+# The nearest ime::macro_tries nets of the ungated tree are tried one by one with placement parasitics. With
+# most registers behind unit gates, the ungated tree is sparse, and its leaves put a macro 57 to 76 ps after
+# the registers' mean where its upper nets put it 17 to 26 ps after. So where no net comes within
+# ime::macro_tolerance of the aim, the gate hangs on the latest net that is still early and takes delay buffers
+# ahead of its clock input, one at a time while each brings it nearer.
 proc ime::hang_macro_gates {inputs} {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
@@ -207,6 +209,8 @@ proc ime::hang_macro_gates {inputs} {
     set reference [ime::mean_arrival $registers]
     puts [format "clock: %d registers arrive at %.1f ps on average" [llength $registers] $reference]
     set tree [ime::tree_nets]
+    set aim $::ime::macro_offset
+    set buffer_master [[ord::get_db] findMaster $::ime::macro_buffer]
     foreach input $inputs {
         set gate [$input getInst]
         lassign [$gate getLocation] x y
@@ -214,30 +218,76 @@ proc ime::hang_macro_gates {inputs} {
         # Gather the nearest tree nets
         set nearby {}
         foreach entry $tree {
-            lassign $entry net driver
+            lassign $entry candidate driver
             lassign [$driver getLocation] bx by
-            lappend nearby [list $net [expr {abs($bx - $x) + abs($by - $y)}]]
+            lappend nearby [list $candidate [expr {abs($bx - $x) + abs($by - $y)}]]
         }
         set nearby [lrange [lsort -integer -index 1 $nearby] 0 [expr {$::ime::macro_tries - 1}]]
 
-        # Try each net and keep the best
-        set best ""
+        # Try each net
+        set tried {}
         foreach entry $nearby {
-            set net [lindex $entry 0]
-            $input connect $net
+            set candidate [lindex $entry 0]
+            $input connect $candidate
             estimate_parasitics -placement
-            set offset [ime::macro_offset $gate $reference]
+            lappend tried [list $candidate [ime::macro_offset $gate $reference]]
             $input disconnect
-            set miss [expr {abs($offset - $::ime::macro_offset)}]
-            if {$best eq "" || $miss < $best_miss} {
-                set best $net
+        }
+
+        # Take the nearest to the aim
+        set best_miss ""
+        foreach entry $tried {
+            lassign $entry candidate value
+            set miss [expr {abs($value - $aim)}]
+            if {$best_miss eq "" || $miss < $best_miss} {
+                set net $candidate
+                set offset $value
                 set best_miss $miss
-                set best_offset $offset
             }
         }
-        $input connect $best
-        puts [format "clock: %-40s on %-24s %+6.1f ps from the registers' mean, of %d nets" \
-            [$gate getName] [$best getName] $best_offset [llength $nearby]]
+
+        # Fall back to the latest early net
+        if {$best_miss > $::ime::macro_tolerance} {
+            set latest ""
+            foreach entry $tried {
+                lassign $entry candidate value
+                if {$value < $aim && ($latest eq "" || $value > $latest)} {
+                    set net $candidate
+                    set offset $value
+                    set latest $value
+                }
+            }
+        }
+        $input connect $net
+
+        # Delay an early gate by buffers ahead of its clock input
+        set added 0
+        while {$offset < $aim - $::ime::macro_tolerance && $added < 4} {
+            set name "[$gate getName]_delay_$added"
+            set buffer [odb::dbInst_create [ime::block] $buffer_master $name]
+            set delayed [odb::dbNet_create [ime::block] "${name}_net"]
+            set source [$input getNet]
+            $input disconnect
+            [$buffer findITerm A] connect $source
+            [$buffer findITerm Y] connect $delayed
+            $input connect $delayed
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            estimate_parasitics -placement
+            set next [ime::macro_offset $gate $reference]
+            if {abs($next - $aim) >= abs($offset - $aim)} {
+                $input disconnect
+                $input connect $source
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $delayed
+                estimate_parasitics -placement
+                break
+            }
+            set offset $next
+            incr added
+        }
+        puts [format "clock: %-40s on %-24s %+6.1f ps from the registers' mean, %d delay buffers, of %d nets" \
+            [$gate getName] [$net getName] $offset $added [llength $nearby]]
     }
     estimate_parasitics -placement
     puts "clock: hung [llength $inputs] macro clock gates on the tree"

@@ -23,6 +23,8 @@ namespace eval ime {
     variable macro_gate_master ICGx5_ASAP7_75t_L
     variable macro_offset 55.0
     variable macro_tries 4
+    variable macro_tolerance 8.0
+    variable macro_buffer BUFx4_ASAP7_75t_L
 
     # Scan chains per clock
     variable clk_chains {0 1 2 3 4 5 6}
