@@ -115,7 +115,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 HANDOFF_RUN := $(if $(filter %_eco,$(RUN)),$(RUN),$(RUN)_eco)
 HANDOFF ?= build/$(if $(filter main_eco,$(HANDOFF_RUN)),handoff,handoff_$(HANDOFF_RUN))
 FINAL := $(CURDIR)/build/flow/$(HANDOFF_RUN)/results/asap7/ime/base/6_final
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ime,.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef _func.sdc _power.txt)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ime,.gds .lef .v _ss.lib _ff.lib _ss_min.lib _ff_min.lib _ss.spef _ff.spef _func.sdc _power.txt)
 VIEW_SESSION = IME_FINAL=$(FINAL) IME_HANDOFF=$(abspath $(HANDOFF)) FLOW_HOME=$(FLOW_HOME) \
 	openroad -exit -no_init -no_splash -threads 1
 
@@ -140,7 +140,7 @@ $(HANDOFF)/ime.lef $(HANDOFF)/ime.v $(HANDOFF)/ime_power.txt &: $(FINAL).odb flo
 	$(VIEW_SESSION) flow/views_abstract.tcl
 
 # Each corner in a session of its own
-$(HANDOFF)/ime_%.lib $(HANDOFF)/ime_%.spef: $(FINAL).odb $(SDC) $(VIEWS) flow/views.tcl flow/views_corner.tcl
+$(HANDOFF)/ime_%.lib $(HANDOFF)/ime_%_min.lib $(HANDOFF)/ime_%.spef: $(FINAL).odb $(SDC) $(VIEWS) flow/views.tcl flow/views_corner.tcl
 	IME_CORNER=$* $(VIEW_SESSION) flow/views_corner.tcl
 
 $(HANDOFF)/ime_func.sdc: $(HANDOFF)/ime_ss.spef $(HANDOFF)/ime_ff.spef $(SDC) flow/views.tcl flow/views_sdc.tcl

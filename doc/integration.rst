@@ -49,7 +49,9 @@ views is given under SRAM power.
    * - Liberty, SS and FF
      - none
      - none
-     - ``make handoff`` writes ``ime_ss.lib`` and ``ime_ff.lib``, each in a session of its own corner.
+     - ``make handoff`` writes ``ime_ss.lib`` and ``ime_ff.lib`` for setup and ``ime_ss_min.lib`` and
+       ``ime_ff_min.lib`` for hold, each pair in a session of its own corner. You read the pair of a corner
+       with ``read_liberty -max`` and ``read_liberty -min``.
 
 ``constraints/ime.sdc`` gives the mode named by ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it, it gives the
 flow's own mode, in which ``test_mode`` and ``scan_en`` are left free, and ``6_final.sdc`` is written in that mode.
@@ -137,6 +139,12 @@ driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF.
 In ``shift`` the functional ports keep their ``func`` delays, since scan shift still clocks their registers.
 Outside ``shift`` the scan ports keep 40% of their clock's period. ``test_mode`` and ``scan_en`` are held
 constant in each mode and have no budget.
+
+The Liberty models are measured with the drivers and loads above. A stronger driver on ``clk`` or ``cfg_clk`` gives
+a sharper clock edge than the models assume, and the block's outputs then switch earlier than the models show.
+With ``BUFx6f_ASAP7_75t_L`` on every input, the models read up to 11.2 ps more hold slack at the outputs than
+flat timing at SS and 4.2 ps at FF, and with 4 fF on every port as well, 17.2 and 9.7 ps. Keep that margin at
+the block's outputs, or time them flat.
 
 
 Pins

@@ -1,8 +1,9 @@
 Timing models against flat timing
 =================================
 
-Khulna-IME goes into the modem top as the hard block ``ime``, and the top times it from its Liberty models,
-``ime_ss.lib`` and ``ime_ff.lib``, which OpenSTA's write_timing_model writes from the routed layout.
+Khulna-IME goes into the modem top as the hard block ``ime``, and the top times it from its Liberty models.
+Each corner has a late model for setup and an early one for hold (``ime_ss.lib`` and ``ime_ss_min.lib`` at SS,
+``ime_ff.lib`` and ``ime_ff_min.lib`` at FF), which flow/views_corner.tcl writes from the routed layout.
 scripts/model_check.tcl checks that the models agree with the layout. It times the block twice at each corner,
 flat and from its model, with the same functional constraints, and compares the worst setup and hold slack of
 each group of ports.
@@ -13,8 +14,9 @@ How the check works
 Each corner takes two sta sessions, each on one thread and with only that corner loaded. The flat session
 reads the kit's cells of all three Vt flavors at that corner, the macro views from ``make views``, the final
 netlist, the corner's SPEF and the hand-off constraints ``ime_func.sdc``. The model session reads the same cells
-and the corner's model, wraps cell ``ime`` in a netlist of its own with the same ports, and reads the same
-constraints. Drivers, loads, uncertainty, derates and case analysis are those of the file.
+and the corner's two models, the late one with ``read_liberty -max`` and the early one with ``-min`` as a top
+does, wraps cell ``ime`` in a netlist of its own with the same ports, and reads the same constraints. Drivers,
+loads, uncertainty, derates and case analysis are those of the file.
 
 The port delays in ``ime_func.sdc`` count from the clock arrival at a reference register, as the integration
 notes, section Port budgets, require. The model has no such pin, so the model session counts each delay from
@@ -39,11 +41,10 @@ report line. You run it with::
 (``HANDOFF/ime.v`` by default, or the run's ``6_final.v``). ``IME_MODEL_OUT`` names the folder for the logs,
 the wrapper and the moved constraints (build/model_check by default). Both corners together take about one
 minute.
-
 Run on main_eco
 ---------------
 
-These figures come from the views of run ``main_eco`` (third ECO round) and will be remade on the release run.
+These figures come from the views of run ``main_eco`` (third ECO round), and the release run remakes them.
 build/handoff_main_eco was written from an earlier database of that run, and its ``ime.v`` differs from the
 third round's ``6_final.v``. The views were therefore written again from the third round's
 build/flow/main_eco/results/asap7/ime/base/6_final.odb into a scratch folder, with the sessions that
@@ -55,13 +56,17 @@ SS and FF sessions both printed::
     handoff: cfg_clk has 75 setup and hold arcs and 34 output arcs
 
 The check ran as ``scripts/model_check.sh FOLDER`` with ``IME_MODEL_OUT`` (OUT below) in the scratch folder.
-It failed 18 items at SS and 17 at FF, and the largest at each corner were::
+Slack is in ps, and each difference is the model's slack less the flat slack.
+
+Before the fix
+--------------
+
+With the models as write_timing_model wrote them, one for each corner, the check failed 18 items at SS and
+17 at FF, and the largest at each corner were::
 
     FAIL SS re_ out clk hold: the model reads 158.2 ps, 41.5 ps more than flat timing
     FAIL FF re_ out clk hold: the model reads 83.9 ps, 23.3 ps more than flat timing
     MODEL CHECK FAIL
-
-Slack is in ps, and each difference is the model's slack less the flat slack.
 
 SS corner
 ~~~~~~~~~
@@ -314,33 +319,383 @@ FF corner
 Causes
 ------
 
-The model is pessimistic for setup at the outputs and optimistic in every other column. The reports of the
-``re_`` groups at SS, flat and from the model, show where the difference comes from:
+The model was pessimistic for setup at the outputs and optimistic in every other column, for three reasons.
 
-* The constraints drive ``clk`` with a ``BUFx2_ASAP7_75t_L``. In the model session it drives the model's clock
-  pin of 29.2 fF as one lumped load, and the clock reaches the pin at 72.3 ps early and 79.9 ps late. Flat
-  timing, with the extracted net, gives 48.8 to 51.1 ps early and 55.6 to 58.4 ps late at the port. This
-  moves capture later for the inputs and launch later for the outputs.
-* The inputs see the same effect. ``re_valid`` arrives at the model's pin 65.8 ps after its driver starts,
-  and 40.2 ps at the flat port, which makes the model pessimistic at setup and optimistic at hold.
-* The model's setup and hold values are fixed numbers written without derates. For ``re_valid`` the model
-  gives 78.9 ps of setup. Flat timing gives 101.3 ps from the same parts (a 320.8 ps inner path and a 242.7 ps
-  capture latency, both with 5% OCV, and 23.2 ps of library setup).
+* The model's input pin capacitance counted the 10 fF that the constraints load each input port with from
+  outside. The clock pin read 19.2 fF at SS, of which 9.2 fF is the block's own net. The check's top puts its
+  own 10 fF on the port as well, so its ``BUFx2_ASAP7_75t_L`` drove 29.2 fF and the clock reached the pin at
+  72.3 ps early and 79.9 ps late, where flat timing gives 48.8 to 51.1 ps and 55.6 to 58.4 ps.
+* write_timing_model sets the derates aside while it times the block, and it times every path from an ideal
+  edge at its pin. For ``re_valid`` the model gave 78.9 ps of setup, where flat timing gives 101.3 ps from
+  the same parts (a 320.8 ps inner path and a 242.7 ps capture latency, both with 5% OCV, and 23.2 ps of
+  library setup). The ideal edge also makes the clock tree too fast. The ``BUFx2_ASAP7_75t_L`` at ``clk``
+  gives a 115 to 120 ps edge, which slows the tree's first buffer. A trial that only took the outside load
+  off the pins left the output setup 24 to 31 ps optimistic at SS and 9 to 16 ps at FF.
 * The model has one clock-to-output table for each edge, which serves hold as well as setup. At the hold of
-  ``re_ready`` it gives 380.0 ps from the clock pin, and the shortest flat path takes 362.0 ps from the port.
+  ``re_ready`` it gave 380.0 ps from the clock pin, and the shortest flat path takes 362.0 ps from the port.
 
-For ``re_ready`` hold, the first and last parts add up to the 41.5 ps in the table (23.5 and 18.0 ps). A copy
-of ``ime_func.sdc`` that drives ``clk`` and ``cfg_clk`` with ``BUFx12_ASAP7_75t_L`` instead, with the same
-views, still failed. Output hold was then 27.7 to 36.5 ps optimistic at SS, and input hold 15.9 to 22.9 ps, so
-the weak clock driver is not the main cause. A top that times the block from these models sees up to 41.5 ps
-(SS) and 23.3 ps (FF) more hold slack at the block's outputs than flat timing gives.
+A copy of ``ime_func.sdc`` that drove ``clk`` and ``cfg_clk`` with ``BUFx12_ASAP7_75t_L`` still failed, with
+output hold 27.7 to 36.5 ps optimistic at SS and input hold 15.9 to 22.9 ps, so the weak clock driver was not
+the main cause.
+
+Fix
+---
+
+flow/views_corner.tcl now measures every value of the models flat and keeps from write_timing_model only the
+arcs, the load tables of the output drivers and the clock tree paths. Each corner's session takes these steps.
+
+#. It reads the constraints whole, with their drivers, loads and derates. It measures flat every input's
+   setup and hold at each capture clock, for a rising and a falling input, as the delay from the input port
+   to the register, less the capture clock's latency, plus the register's own setup or hold. It also
+   measures each output's earliest and latest arrival.
+#. It writes the model with write_timing_model and takes the outside load off each input pin's capacitance
+   (``clk`` goes from 19.225 to 9.225 fF at SS).
+#. It lumps each input net to that capacitance and measures the constraints' driver into it, which is the
+   delay that the top adds in front of each pin. For ``clk`` at SS that is 48.1 ps early and 53.1 ps late, as
+   in the check's model session.
+#. It writes each check value as the flat one less the data pin's driver delay plus the clock pin's. It moves
+   each clock-to-output table so that it gives the flat delay from the clock pin at the top's load (the pin
+   plus 10 fF), divided by the 5% derate that the top puts on the model's own delays.
+#. It writes the late tables into ``ime_ss.lib`` and the early ones into ``ime_ss_min.lib`` (library
+   ``ime_ss_min``). Both hold the same arcs and check values.
+
+The setup arcs of ``rst_n`` and ``cfg_rst_n``, whose paths are bounded only by set_max_delay, keep the values
+written. scripts/model_check.tcl reads the late model with ``-max`` and the early one with ``-min``, and fails
+where either is missing. scripts/handoff_check.py checks the early models as it checks the late ones. The
+measurements add about four minutes to each corner's session.
+
+After the fix
+-------------
+
+The views were written again into a new scratch folder with the same four sessions. Each ended with status 0,
+and both corner sessions printed::
+
+    handoff: measured the checks of 396 inputs
+    handoff: measured the clock-to-output delays of 76 outputs
+    handoff: 2 inputs without a flat check keep the written values (cfg_rst_n rst_n)
+
+scripts/handoff_check.py passed with no failure. The check passed at both corners::
+
+    PASS SS every group within 5.0 ps of flat timing
+    PASS FF every group within 5.0 ps of flat timing
+    MODEL CHECK PASS
+
+SS corner
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Ports
+     - Model setup
+     - Flat setup
+     - Difference
+     - Model hold
+     - Flat hold
+     - Difference
+   * - ``ce_`` in
+     - ``clk``
+     - 215
+     - 79.0
+     - 79.0
+     - 0.0
+     - 32.7
+     - 32.7
+     - 0.0
+   * - ``cfg_`` in
+     - ``cfg_clk``
+     - 44
+     - 2124.2
+     - 2124.2
+     - 0.0
+     - 53.7
+     - 53.7
+     - 0.0
+   * - ``re_`` in
+     - ``clk``
+     - 136
+     - 47.9
+     - 47.9
+     - 0.0
+     - 56.8
+     - 56.8
+     - 0.0
+   * - ``rpt_`` in
+     - ``clk``
+     - 1
+     - 81.6
+     - 81.6
+     - 0.0
+     - 57.1
+     - 57.1
+     - 0.0
+   * - ``scan_`` in
+     - ``clk``
+     - 7
+     - 253.0
+     - 253.0
+     - 0.0
+     - 27.3
+     - 27.3
+     - 0.0
+   * - ``scan_`` in
+     - ``cfg_clk``
+     - 1
+     - 2154.1
+     - 2154.1
+     - 0.0
+     - 38.9
+     - 38.9
+     - 0.0
+   * - ``ce_`` out
+     - ``clk``
+     - 1
+     - 189.0
+     - 189.0
+     - 0.0
+     - 140.2
+     - 140.2
+     - 0.0
+   * - ``cfg_`` out
+     - ``cfg_clk``
+     - 33
+     - 2118.3
+     - 2118.3
+     - 0.0
+     - 107.4
+     - 107.4
+     - 0.0
+   * - ``re_`` out
+     - ``clk``
+     - 1
+     - 311.2
+     - 311.2
+     - 0.0
+     - 116.8
+     - 116.8
+     - 0.0
+   * - ``rpt_`` out
+     - ``clk``
+     - 33
+     - 289.9
+     - 289.9
+     - 0.0
+     - 87.9
+     - 87.9
+     - 0.0
+   * - ``scan_`` out
+     - ``clk``
+     - 7
+     - 298.5
+     - 298.5
+     - 0.0
+     - 86.0
+     - 86.0
+     - 0.0
+   * - ``scan_`` out
+     - ``cfg_clk``
+     - 1
+     - 2185.5
+     - 2185.5
+     - 0.0
+     - 112.0
+     - 112.0
+     - 0.0
+
+FF corner
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Ports
+     - Model setup
+     - Flat setup
+     - Difference
+     - Model hold
+     - Flat hold
+     - Difference
+   * - ``ce_`` in
+     - ``clk``
+     - 215
+     - 222.7
+     - 222.7
+     - 0.0
+     - 9.0
+     - 9.0
+     - 0.0
+   * - ``cfg_`` in
+     - ``cfg_clk``
+     - 44
+     - 2225.5
+     - 2225.5
+     - 0.0
+     - 14.7
+     - 14.7
+     - 0.0
+   * - ``re_`` in
+     - ``clk``
+     - 136
+     - 220.8
+     - 220.8
+     - 0.0
+     - 18.0
+     - 18.0
+     - 0.0
+   * - ``rpt_`` in
+     - ``clk``
+     - 1
+     - 246.3
+     - 246.3
+     - 0.0
+     - 20.3
+     - 20.3
+     - 0.0
+   * - ``scan_`` in
+     - ``clk``
+     - 7
+     - 368.5
+     - 368.5
+     - 0.0
+     - 16.0
+     - 16.0
+     - 0.0
+   * - ``scan_`` in
+     - ``cfg_clk``
+     - 1
+     - 2238.3
+     - 2238.3
+     - 0.0
+     - 12.3
+     - 12.3
+     - 0.0
+   * - ``ce_`` out
+     - ``clk``
+     - 1
+     - 280.2
+     - 280.2
+     - 0.0
+     - 75.9
+     - 75.9
+     - 0.0
+   * - ``cfg_`` out
+     - ``cfg_clk``
+     - 33
+     - 2218.6
+     - 2218.6
+     - 0.0
+     - 52.8
+     - 52.8
+     - 0.0
+   * - ``re_`` out
+     - ``clk``
+     - 1
+     - 388.0
+     - 388.0
+     - 0.0
+     - 60.6
+     - 60.6
+     - 0.0
+   * - ``rpt_`` out
+     - ``clk``
+     - 33
+     - 356.5
+     - 356.5
+     - 0.0
+     - 43.6
+     - 43.6
+     - 0.0
+   * - ``scan_`` out
+     - ``clk``
+     - 7
+     - 400.4
+     - 400.4
+     - 0.0
+     - 36.8
+     - 36.8
+     - 0.0
+   * - ``scan_`` out
+     - ``cfg_clk``
+     - 1
+     - 2250.4
+     - 2250.4
+     - 0.0
+     - 53.8
+     - 53.8
+     - 0.0
+
+The models agree with flat timing to the 0.1 ps shown because they are measured with the same drivers, loads
+and derates that the check's top uses. The check alone therefore no longer shows how they behave under other
+drivers and loads.
+
+Other drivers and loads
+-----------------------
+
+The check ran again on the same models with copies of ``ime_func.sdc`` in which the drivers or the loads were
+changed. The table gives the largest difference in each column over the groups of inputs and of outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the constraints
+     - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - Outputs loaded with 4 fF
+     - SS
+     - 0.0
+     - 0.0
+     - -0.2
+     - +2.5
+   * - Outputs loaded with 4 fF
+     - FF
+     - 0.0
+     - 0.0
+     - -0.3
+     - +4.1
+   * - ``BUFx6f_ASAP7_75t_L`` on every input
+     - SS
+     - +3.4
+     - -3.3
+     - -12.6
+     - +11.2
+   * - ``BUFx6f_ASAP7_75t_L`` on every input
+     - FF
+     - +2.5
+     - +0.1
+     - -5.0
+     - +4.2
+   * - ``BUFx6f_ASAP7_75t_L`` and 4 fF on every port
+     - SS
+     - +3.6
+     - -4.1
+     - -16.7
+     - +17.2
+   * - ``BUFx6f_ASAP7_75t_L`` and 4 fF on every port
+     - FF
+     - +3.0
+     - +0.1
+     - -6.7
+     - +9.7
+
+The output tables follow the load. A stronger clock driver gives a sharper edge at ``clk`` and ``cfg_clk``,
+and the block's clock tree is then faster than the models assume, because their checks and clock-to-output
+tables do not depend on the clock pin's transition. The outputs then switch earlier than the models show, so
+the output hold is optimistic by up to 11.2 ps at SS with the stronger driver, and by 17.2 ps when the loads
+are cut as well. The integration notes, section Port budgets, give these margins.
 
 Damaged model
 -------------
 
-To show that the check catches a model that is wrong in one place, it ran on a copy of the views in which
-``ime_ff.lib`` had the setup value of every ``ce_`` input (215 pins) lowered by 20 ps. Only the first FF row
-changed, and the group that passed setup before now failed::
+To show that the check catches a model that is wrong in one place, it ran on a copy of the views before the
+fix in which ``ime_ff.lib`` had the setup value of every ``ce_`` input (215 pins) lowered by 20 ps. Only the
+first FF row changed, and the group that passed setup before now failed::
 
     ce_ in     clk        215        245.7       222.7  +23.0        15.8        9.0   +6.8
     FAIL FF ce_ in clk setup: the model reads 245.7 ps, 23.0 ps more than flat timing
@@ -358,8 +713,19 @@ corners, and the check failed::
     Warning 1650: FOLDER/ime_ss.spef line 253883, net u_ce_buf/u_ce_nbr0/u_macro_wclk_leaf not found.
     FAIL SS flat: the parasitics do not match the netlist, see OUT/flat.SS.log
 
+On the new views, a copy in which the early SS tables of ``re_ready`` were raised by 10 ps failed only that
+row's hold, by 9.5 ps (the 10 ps times the top's early derate of 0.95). A copy without ``ime_ss_min.lib``
+failed at SS before timing::
+
+    re_ out    clk          1        311.2       311.2   -0.0       126.3      116.8   +9.5
+    FAIL SS re_ out clk hold: the model reads 126.3 ps, 9.5 ps more than flat timing
+    FAIL SS model: cannot read FOLDER/ime_ss_min.lib
+    MODEL CHECK FAIL
+
 Not checked
 -----------
 
 Only the functional mode is compared, since the hand-off views are written for it. The reset bounds and the
-crossings between the clocks are not compared, as said above.
+crossings between the clocks are not compared, as said above. The models were not tried with a clock driver
+that is weaker than the constraints' one, or with transitions at the clock pins other than those of the
+drivers above.

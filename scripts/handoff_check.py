@@ -72,8 +72,9 @@ def main():
         report(uses.get("VDD") == "POWER" and uses.get("VSS") == "GROUND", "ime.lef has VDD power and VSS ground pins")
 
     # Compare each timing model with the netlist and the outline
+    # Each corner has a late model for setup and an early one (_min) for hold.
     models = {}
-    for corner in ("ss", "ff"):
+    for corner in ("ss", "ff", "ss_min", "ff_min"):
         name = f"ime_{corner}.lib"
         text = read(folder, name)
         if not text:

@@ -38,7 +38,8 @@ if {$view eq "flat"} {
     lappend needed $netlist $spef
 } else {
     set model $handoff/ime_$stem.lib
-    lappend needed $model $results
+    set early_model $handoff/ime_${stem}_min.lib
+    lappend needed $model $early_model $results
 }
 foreach macro {fakeregfile_128x64 fakeram7_256x32} {
     lappend needed $root/build/views/$macro.lib
@@ -165,8 +166,10 @@ if {$view eq "flat"} {
 set flat {}
 set arrival {}
 source $results
-puts "model_check: $corner model: reading $model"
-read_liberty $model
+# Read the late model for setup and the early one for hold, as a top does
+puts "model_check: $corner model: reading $model and $early_model"
+read_liberty -max $model
+read_liberty -min $early_model
 
 # Wrap the model in a netlist of its own
 set cell [get_lib_cells ime_$stem/ime]
