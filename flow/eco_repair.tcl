@@ -5,6 +5,118 @@ proc ime::escape {name} {
     return [string map {[ \\[ ] \\]} $name]
 }
 
+# Move far registers off the clock trunks
+# The tree builder hung one ungated register (u_cdc/copy_req) on a trunk net whose driver stands 87 um away,
+# and sign-off read 72 ps of clock slew at its pin at TT against 60. Each register on a net that also drives
+# tree buffers, and more than ime::trunk_reach um from that net's driver, moves to the nearest leaf net of
+# registers below the same root (the clock port or a clock gate's output), and both nets are routed again.
+set ::ime::trunk_reach 40.0
+
+# Walk a clock net up to its root, the net that the port or a clock gate drives
+proc ime::clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# List the leaf nets of registers below a root, each with its driver
+proc ime::leaf_nets {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set buffers 0
+        set registers 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match SDF* [[$inst getMaster] getName]]} {
+                incr registers
+            }
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+                incr buffers
+            }
+        }
+        if {!$buffers && $registers && $net ne $root} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend leaves [list $net [$iterm getInst]]
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+set moved 0
+set reach [ime::dbu $::ime::trunk_reach]
+foreach inst [[ime::block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver ""
+    set trunk 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 1
+        }
+    }
+    if {!$trunk || $driver eq ""} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    if {abs($x - $dx) + abs($y - $dy) <= $reach} {
+        continue
+    }
+
+    # Take the nearest leaf of the same root
+    set best ""
+    foreach entry [ime::leaf_nets [ime::clock_root $net]] {
+        lassign $entry leaf leaf_driver
+        lassign [$leaf_driver getLocation] lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no leaf net below the root of [$net getName] for [$inst getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    foreach changed [list $net $best] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    puts [format "eco: moved %s from trunk %s, %.1f um away, to leaf %s, %.1f um away" [$inst getName] \
+        [$net getName] [ime::microns [expr {abs($x - $dx) + abs($y - $dy)}]] [$best getName] [ime::microns $best_distance]]
+    incr moved
+}
+puts "eco: moved $moved registers off the clock trunks"
+
 # Find the nets whose loads miss the slew limit
 # repair_design times with estimated wires, and on the routed block they read no slew miss where sign-off's
 # extraction reads about a hundred, all on nets of 90 loads or more. So the misses come from this session's
