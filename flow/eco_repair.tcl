@@ -179,8 +179,11 @@ puts "eco: split $index nets for slew"
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup, then hold
-# The margins cover the gap between this session's timing and sign-off's after the reroute.
+# The margins cover the gap between this session's timing and sign-off's after the reroute. Moving a register
+# off a clock trunk reroutes the trunk, which this session still times with its old wires, and in the
+# release's first try a macro input that this session held at 8 ps or more came out 0.14 ps short. So hold
+# keeps the flow's 15 ps.
 repair_timing -setup -setup_margin 8 -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 15
 report_worst_slack -max
 report_worst_slack -min
