@@ -11,47 +11,43 @@ the Khulna-IME specification.
 Hand-off views
 ==============
 
-The Makefile builds the views below under ``build/flow/RUN/results/asap7/ime/base/``, where ``RUN`` is ``main``
-unless you set it, and ``make handoff`` gathers them with the LEF abstract and the Liberty models in
-``build/handoff/``. It needs only the
-checkout, the installed OpenROAD flow scripts and the ASAP7 kit. The SRAM power assumption that goes with the
-views is given under SRAM power.
+``make signoff`` builds run ``main`` to GDS, runs the ECO round on it and signs off the result as run
+``main_eco``. ``make handoff`` then writes the views below from the final database of ``main_eco`` into
+``build/handoff/`` and checks them. It needs only the checkout, the installed OpenROAD flow scripts, the ASAP7
+kit and the sign-off command. The SRAM power assumption that goes with the views is given under SRAM power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 14 46
+   :widths: 24 76
 
-   * - View
-     - File
-     - Target
+   * - File
      - Contents
-   * - GDS
-     - ``6_final.gds``
-     - ``make gds``
+   * - ``ime.gds``
      - The routed layout with fill. The kit has no layout for the two SRAM macros, so their cells are empty.
-   * - Netlist
-     - ``6_final.v``
-     - ``make gds``
+   * - ``ime.lef``
+     - The abstract from write_abstract_lef, with the die outline, the signal pins and the M9 supply straps as
+       pins.
+   * - ``ime.v``
      - The final netlist with scan chains, clock tree and repair buffers, without physical-only cells.
-       ``make synth`` writes the synthesized netlist ``1_2_yosys.v``, before the scan swap.
-   * - SPEF
-     - ``6_final.spef``
-     - ``make gds``
-     - One extraction with the kit's rules, made at the end of the flow.
-   * - SDC
-     - ``constraints/ime.sdc`` and ``6_final.sdc``
-     - ``make gds`` for the copy
-     - The source constraints for both modes, and the flow's copy at the final stage.
-   * - LEF
-     - none
-     - none
-     - ``make handoff`` writes ``ime.lef`` with write_abstract_lef.
-   * - Liberty, SS and FF
-     - none
-     - none
-     - ``make handoff`` writes ``ime_ss.lib`` and ``ime_ff.lib`` for setup and ``ime_ss_min.lib`` and
-       ``ime_ff_min.lib`` for hold, each pair in a session of its own corner. You read the pair of a corner
-       with ``read_liberty -max`` and ``read_liberty -min``.
+   * - ``ime_ss.spef``, ``ime_ff.spef``
+     - The extraction with the kit's rules. The kit has one set of rules, so both files hold the same
+       parasitics.
+   * - ``ime_ss.lib``, ``ime_ff.lib``
+     - Timing models for setup (late delays) at SS and FF.
+   * - ``ime_ss_min.lib``, ``ime_ff_min.lib``
+     - Timing models for hold (early delays). Read each corner's pair with ``read_liberty -max`` and
+       ``read_liberty -min``.
+   * - ``ime_func.sdc``
+     - The functional constraints, with the port delays counted from the reference registers of the layout.
+   * - ``ime_power.txt``
+     - The SRAM power assumption of the power and IR figures.
+
+Each corner's models are written in a session with only that corner loaded. write_timing_model supplies the
+arcs, and every check and clock-to-output value is then measured flat in the same session, with the drivers,
+loads and 5% derates of the port budgets below. ``make handoff`` runs two checks on the views:
+scripts/handoff_check.py holds the names, pins, area and outline of the views to the netlist, and
+scripts/model_check.sh times every port group at SS and FF from the models and flat from ``ime.v`` and its
+SPEF, and fails where a model reads more than 5 ps more slack than flat timing.
 
 ``constraints/ime.sdc`` gives the mode named by ``SIGNOFF_MODE`` (``func`` or ``shift``). Without it, it gives the
 flow's own mode, in which ``test_mode`` and ``scan_en`` are left free, and ``6_final.sdc`` is written in that mode.
@@ -81,7 +77,26 @@ Clocks and resets
      - Active low and asynchronous to ``cfg_clk``. Hold it low for at least 4 cycles of ``cfg_clk``, with
        ``cfg_clk`` running. Bounded to 904.2 ps like ``rst_n``.
 
-Each reset is synchronized in its own domain by two flip-flops, and either domain can be reset alone. The
+The timing models carry the block's clock insertion in their arcs, so the top balances its tree to the
+block's clock pins with the latencies below. They are the arrivals at the register clock pins of the release
+layout, with sign-off's extraction and the 5% derate, from scripts/targets.sh on ``main_eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - SS, late arrival (ps)
+     - FF, late arrival (ps)
+   * - ``clk``
+     - 319.8 to 360.6, mean 335.7 (macro pins 375.1 to 395.9)
+     - 178.4 to 218.5, mean 192.9 (macro pins 209.5 to 231.7)
+   * - ``cfg_clk``
+     - 241.9 to 251.8, mean 245.8
+     - 132.1 to 143.2, mean 136.6
+
+The macro clock pins of ``clk`` arrive 30 to 80 ps after the registers' mean by design. Each reset is
+synchronized in its own domain by two flip-flops, and either domain can be reset alone. The
 interface specification, section Resets, gives the edges at which the ready, valid and acknowledge outputs are 0
 around a reset. In ``shift`` both clocks run at 10 ns and ``test_mode`` passes each reset port straight to its
 domain.
@@ -151,42 +166,52 @@ Pins
 ====
 
 ``flow/pins.tcl`` gives each group of ports an edge and a span, and the placer chooses each pin's position within
-its span at global placement, so the final layout holds the positions that count. Pins on the west and east edges
-are on M4, and pins on the north and south edges on M5. The spans below are those of the present floorplan (die
-181.44 x 120.96 um), measured from the die's lower-left corner.
+its span at global placement. Pins on the west and east edges are on M4, and pins on the north and south edges on
+M5. The table gives where the pins of the release layout lie, from scripts/pin_spans.tcl on the final database
+of ``main_eco``, measured from the die's lower-left corner (die 181.44 x 120.96 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 10 40
+   :widths: 10 36 8 14 32
 
    * - Edge
      - Ports
      - Layer
-     - Span
+     - Allowed span
+     - Pins of the release
    * - West
      - ``re_`` (137 pins)
      - M4
-     - The whole edge
+     - the whole edge
+     - y from 49.45 to 62.51 um
    * - North
      - ``ce_`` (216 pins)
      - M5
-     - Over the three estimate macros, from the west side of ``u_ce_nbr0`` to the east side of ``u_ce_srv``
-       (x from 27.9 to 63.8 um)
+     - x from 27.9 to 63.8 um, over the three estimate macros
+     - x from 43.12 to 63.76 um
    * - East
      - ``rpt_`` (34 pins)
      - M4
-     - From the die's bottom to one halo below the report RAM (y from 0 to 76.8 um)
+     - y from 0 to 76.8 um, below the report RAM
+     - y from 58.86 to 62.03 um
    * - South
      - ``clk``
      - M5
-     - Within 2 um of the middle of the edge (x from 88.7 to 92.7 um), where the block's clock tree starts
+     - x from 88.7 to 92.7 um
+     - x = 90.73 um
    * - South
-     - ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``cfg_``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out`` (98 pins)
+     - ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``test_mode``
      - M5
-     - The whole edge
+     - the whole edge
+     - x = 91.02, 92.46, 89.10, 93.71 and 94.28 um
+   * - South
+     - ``cfg_`` (77 pins), ``scan_in`` and ``scan_out`` (16 pins)
+     - M5
+     - the whole edge
+     - x from 0.78 to 94.67 um
 
-The spans follow the macros, so they move when the outline is derived again at RTL freeze.
+The clock pin stands near the middle of the south edge, where the block's clock tree starts. The allowed spans
+follow the macros, so they move if the outline is ever derived again.
 
 
 Power
@@ -289,6 +314,23 @@ scanned.
 
 No chain mixes the two clocks. ASAP7's scan flip-flop has only an inverted output, so a chain of an odd number
 of flip-flops returns its pattern inverted.
+
+
+Release and open items
+======================
+
+These notes describe release 1.0, the run ``main_eco`` built by ``make signoff`` with the flow of commit
+29d46ac. It passed sign-off with nothing pending, and the hand-off views passed both of their checks. These
+points remain for you to carry at the top:
+
+* The power and IR figures rest on the SRAM power assumption above, and paths through the macros on their
+  typical-only views, so both are estimates.
+* The IR result holds only for the assumed bumps. The block's ``VSS`` drop peaks at 2.70% in its north-west
+  corner, 34 um from the nearest ``VSS`` feed point, so a ``VSS`` bump near that corner gives the most back.
+* The timing models are exact for the drivers and loads of the port budgets. With a stronger driver, keep the
+  margin given under Port budgets at the block's outputs, or time them flat.
+* Hold inside the block has 6.1 ps at FF. Flat timing of the top with the block's netlist and SPEF adds the
+  top's own on-chip variation, which can take a few ps of that.
 
 
 What the top must not do

@@ -138,6 +138,13 @@ bypass gate input an endpoint with no check of its own, since ``test_mode`` = 0 
 ``scan_en`` = 1 removes the gating check at the enable of all nine clock gates, so the reset bound is the only
 limit on those enables. No scan input is under a crossing exception, because no chain mixes the two clocks.
 
+The release run ``main_eco`` (RTL 64a4227, run record "Release 1.0") has four more unit clock gates, so
+``scan_en`` = 1 removes the gating check at thirteen gates in shift. scripts/exceptions.sh passed on it in the
+same ``make signoff``, with every exception again covering only what its comment names::
+
+    PASS shift line 142 max (set_max_delay 904.2 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]): 533 endpoints, all of them what its comment names
+    EXCEPTIONS PASS
+
 The same script on the final database of the earlier two-lane run ``main_eco`` (RTL 5748676) also passed. It
 timed 19,076 endpoints in the functional mode and 19,074 in shift, with 598 and 1,662 of them under an exception.
 

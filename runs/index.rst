@@ -229,3 +229,63 @@ figure or the run did not reach it.
      - 0 judged markers
      - 12,628
      - :doc:`one-lane`, :doc:`clock-tree`
+   * - ``main`` (release, first start)
+     - 64a4227 (four more unit gates), flow of d4f9121
+     - stopped in floorplan, when the clock scripts' SPEF reading was found wrong and the macro aim was set again
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release`
+   * - ``main`` (release, second start)
+     - 64a4227, flow of 91bd1a2
+     - stopped after the tree, macro clock pins 17.0 to 76.0 ps after the registers' mean
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release`
+   * - ``main`` (release)
+     - 64a4227, flow of 36fb9ec, clean clone and empty build folder
+     - GDS, 0 router violations; sign-off's extraction meets the clock targets
+     - +5.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 12,587
+     - :doc:`release`
+   * - ``main_eco`` (release, first round)
+     - 64a4227, ECO of 36fb9ec
+     - GDS; sign-off failed clock slew at ``u_cdc/copy_req`` (72.1 ps at TT)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`release`
+   * - ``main_eco`` (release, second round)
+     - 64a4227, ECO of 17563a5 (register moved off its trunk)
+     - GDS; sign-off failed hold at FF by 0.14 ps at one macro input
+     - \-
+     - \-
+     - -0.1 (sign-off)
+     - \-
+     - 0
+     - \-
+     - :doc:`release`
+   * - ``main_eco`` (release)
+     - 64a4227, ECO of 29d46ac (hold margin 15 ps)
+     - GDS, SIGNOFF PASS (28 checks), every project script, and ``--release`` SIGNOFF PASS (29 checks)
+     - +19.4 (sign-off)
+     - 0 (sign-off)
+     - +6.1 (sign-off)
+     - \-
+     - 0 judged markers
+     - 12,619
+     - :doc:`release`, :doc:`timing-and-ir`

@@ -44,7 +44,8 @@ minute.
 Run on main_eco
 ---------------
 
-These figures come from the views of run ``main_eco`` (third ECO round), and the release run remakes them.
+These figures come from the views of the earlier run ``main_eco`` (RTL 0fd02d1, third ECO round). The
+section Release gives them for the release.
 build/handoff_main_eco was written from an earlier database of that run, and its ``ime.v`` differs from the
 third round's ``6_final.v``. The views were therefore written again from the third round's
 build/flow/main_eco/results/asap7/ime/base/6_final.odb into a scratch folder, with the sessions that
@@ -729,3 +730,44 @@ Only the functional mode is compared, since the hand-off views are written for i
 crossings between the clocks are not compared, as said above. The models were not tried with a clock driver
 that is weaker than the constraints' one, or with transitions at the clock pins other than those of the
 drivers above.
+
+Release
+-------
+
+``make handoff`` wrote the views from the final database of the release run ``main_eco`` and ran both checks
+on them. scripts/handoff_check.py passed 31 items with 0 failed, and scripts/model_check.sh printed::
+
+    model_check: SS slack in ps, model minus flat, tolerance 5.0 ps
+      Group      Clock    Ports  Model setup  Flat setup   Diff  Model hold  Flat hold   Diff
+      ce_ in     clk        215         31.9        31.9   +0.0        58.7       58.7   +0.0
+      cfg_ in    cfg_clk     44       2015.8      2015.8   +0.0        49.9       49.9   -0.0
+      re_ in     clk        136         43.4        43.4   +0.0        55.3       55.3   +0.0
+      rpt_ in    clk          1         64.9        64.9   +0.0        67.3       67.3   +0.0
+      scan_ in   clk          7        236.1       236.1   +0.0        27.5       27.5   +0.0
+      scan_ in   cfg_clk      1       2122.0      2122.0   -0.0        61.1       61.1   +0.0
+      ce_ out    clk          1        171.0       171.0   -0.0       159.1      159.1   +0.0
+      cfg_ out   cfg_clk     33       2088.6      2088.6   +0.0       115.9      115.9   +0.0
+      re_ out    clk          1        290.2       290.2   -0.0       136.4      136.4   -0.0
+      rpt_ out   clk         33        269.5       269.5   -0.0       103.9      103.9   +0.0
+      scan_ out  clk          7        266.1       266.1   +0.0        94.9       94.9   +0.0
+      scan_ out  cfg_clk      1       2167.5      2167.5   +0.0       127.6      127.6   +0.0
+    PASS SS every group within 5.0 ps of flat timing
+    model_check: FF slack in ps, model minus flat, tolerance 5.0 ps
+      Group      Clock    Ports  Model setup  Flat setup   Diff  Model hold  Flat hold   Diff
+      ce_ in     clk        215        220.5       220.5   +0.0        14.8       14.8   +0.0
+      cfg_ in    cfg_clk     44       2176.9      2176.9   +0.0        14.5       14.5   -0.0
+      re_ in     clk        136        226.3       226.3   -0.0        15.5       15.5   +0.0
+      rpt_ in    clk          1        246.1       246.1   +0.0        19.7       19.7   +0.0
+      scan_ in   clk          7        370.4       370.4   -0.0        18.2       18.2   +0.0
+      scan_ in   cfg_clk      1       2221.6      2221.6   +0.0        28.9       28.9   -0.0
+      ce_ out    clk          1        258.2       258.2   -0.0        95.8       95.8   -0.0
+      cfg_ out   cfg_clk     33       2205.3      2205.3   +0.0        57.0       57.0   +0.0
+      re_ out    clk          1        375.7       375.7   -0.0        71.9       71.9   -0.0
+      rpt_ out   clk         33        340.6       340.6   -0.0        55.3       55.3   -0.0
+      scan_ out  clk          7        382.7       382.7   +0.0        40.4       40.4   -0.0
+      scan_ out  cfg_clk      1       2240.2      2240.2   +0.0        63.1       63.1   +0.0
+    PASS FF every group within 5.0 ps of flat timing
+    MODEL CHECK PASS
+
+The setup slack of the ``ce_`` inputs at SS (31.9 ps) is the least of the port groups, and hold at FF is
+14.5 ps or more at every input group.

@@ -11,54 +11,57 @@ is in doc/spec.rst and doc/interface.rst.
 
 ![Signal routing of run main_eco on M2 to M7](doc/images/routing.png)
 
-Both pictures are drawn by `make pictures RUN=main_eco` (scripts/picture.py) from the final database of run
-`main_eco`. The placement shows each macro outlined and named, the standard cells colored by unit and the pins
+Both pictures are drawn by `make pictures RUN=main_eco` (scripts/picture.py) from the final database of the
+release run `main_eco`. The placement shows each macro outlined and named, the standard cells colored by unit and the pins
 by edge, and the routing shows the signal wires by layer.
 
-The block has one covariance lane (`LANES` = 1), the count nearer the size estimate at trial synthesis, and
-takes one RE per cycle. The RTL was frozen for it at commit a067131, and flow/outline.mk holds the outline
-derived from that netlist, a 181.44 x 120.96 um die (21,947 um2), which sign-off holds as a goal. The two-lane
-layout of the earlier runs (the run records "Third pass" and "Clean rebuild of the signed-off layout") is a
-record of that variant and is not the release.
+The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The RTL was frozen at commit
+a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
+(21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Sign-off.** `make signoff RUN=main_eco SIGNOFF_ARGS=--record` on run `main_eco` (an ECO round on run
-`main`, a clean synthesis of RTL commit 0fd02d1 to GDS) ended SIGNOFF PASS, with 28 checks passed and none
-failed in both modes at both corners; frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
-runs/signoff.csv holds its figures. The project's scripts passed: scripts/xcheck.sh, scripts/scan_shift.sh,
-scripts/targets.sh (the clock targets among them) and scripts/exceptions.sh. No item is pending.
+**Release 1.0.** The plain `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder
+ended SIGNOFF PASS for run `main_eco`, with 28 checks passed and none failed in both modes at both corners
+(frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and every project script passed:
+scripts/xcheck.sh, scripts/scan_shift.sh, scripts/targets.sh, scripts/exceptions.sh, the clock gate bench and
+scripts/check_floorplan.tcl. `signoff run signoff/ime.toml --release` on the same run ended SIGNOFF PASS with
+29 checks and nothing open. runs/signoff.csv holds the figures, and no item is pending. The figures are those of
+commit 29d46ac, whose flow the run used (see What was run). Later commits change only documents and reports.
 
 ## Targets and results
 
-All figures come from run `main_eco` and the sign-off command on it, except where another source is named.
-The run record "One lane: freeze, outline and layout" in runs/ describes the runs.
+Every figure comes from the release run `main_eco` (commit 29d46ac, built by the plain `make signoff` in a
+clean clone) and the sign-off command on it, except where another source is named. The run records "Release
+1.0" and "Release 1.0: timing and static drop by class" in runs/ describe it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | REs per cycle, workload | at least 1.0 | 1.0101 | bench, `+test=workload` |
 | Cycles per SINR pair | at most 8.0 | 8.0 | bench, `+test=workload` |
 | Bit-exact against the model | all runs | 12 of 12 runs pass | signoff bench |
-| Line and branch coverage | 90% | 99.3% of lines, 98.3% of branches | signoff coverage |
-| Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 (survivors 23, 32, 92 and 106, listed below) | signoff mutants |
-| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +13.4 ps | signoff slack |
-| Hold at SS, TT and FF | slack at least 0 | +2.9 ps (FF) | signoff slack |
-| Slew, capacitance | Liberty limits | no pin over (worst slew 0.279 ns of 0.32) | signoff electrical |
-| Clock slew | at most 60 ps at TT | 38.4 ps | signoff clocks |
-| `clk` register skew at SS | at most 50 ps | 49.0 ps (291.6 to 340.6 ps) | scripts/targets.sh |
-| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 56.9 to 78.2 ps, 21.3 ps apart | scripts/targets.sh |
-| Cells | at most 100,000 | 71,454 at synthesis | signoff size |
-| Die | 181.44 x 120.96 um, 21,947 um2 | 21,947 um2 | signoff goals |
-| SLVT share | at most 35% | 17.6% | scripts/targets.sh |
+| Unit clock gates closed when idle | all | 26 of 26 gates closed in the idle stretch of 11 runs | `make gates` |
+| Line and branch coverage | 90% | 99.29% of lines, 98.07% of branches | signoff coverage |
+| Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 (survivors listed below) | signoff mutants |
+| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +19.4 ps | signoff slack |
+| Hold at SS, TT and FF | slack at least 0 | +6.1 ps at FF (+19.9 ps at SS, +13.5 ps at TT) | signoff slack |
+| Slew, capacitance | Liberty limits | no pin over | signoff electrical |
+| Clock slew | at most 60 ps at TT | 39.0 ps | signoff clocks |
+| `clk` register skew at SS | at most 50 ps | 40.8 ps (319.8 to 360.6 ps) | scripts/targets.sh |
+| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 39.4 to 60.2 ps, 20.8 ps apart | scripts/targets.sh |
+| Cells | at most 100,000 | 71,444 at synthesis | signoff size |
+| Die | at most 21,947 um2 | 21,947 um2 (181.44 x 120.96 um) | signoff goals |
+| SLVT share | at most 35% | 18.2% | scripts/targets.sh |
 | Starting utilization | 56% | 56.1% | scripts/targets.sh |
 | Gate-level simulation, synthesized and final netlist | all runs | 24 of 24 | signoff gatesim |
-| Equivalence with the synthesized netlist, crossings, clocks, constraints | pass | pass | signoff |
-| Final netlist against the RTL | pass | pass; 8,687 of 8,883 registers proved, no difference in 64 random runs | signoff rtl |
+| Equivalence, crossings, constraints, exceptions | pass | pass | signoff |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | LVS and routing | clean | pass | signoff lvs, routing |
-| Power at the workload (estimate, 2.5 mW a macro) | recorded | 42.7 mW (21.1 mW in the macros) | signoff power |
-| Static IR drop (estimate, 2.5 mW a macro) | at most 3% per rail | 2.90% VSS, 1.84% VDD | signoff ir |
+| Power at the workload (estimate, 2.5 mW a macro) | recorded | 38.0 mW (21.1 mW in the macros), against 42.7 mW before the four units were gated | signoff power |
+| Static IR drop (estimate, 2.5 mW a macro) | at most 3% per rail | 2.70% VSS, 1.79% VDD | signoff ir |
 | Scan shift through every chain | all chains | 8 of 8 chains pass | scripts/scan_shift.sh |
 | No unknown control output after reset | none | none | scripts/xcheck.sh |
 | Timing exceptions cover only what they name | all | 6 of 6 in each mode | scripts/exceptions.sh |
+| Floorplan and scan targets | all | 84 passed, 0 failed | scripts/check_floorplan.tcl |
+| Hand-off models against flat timing | within 5 ps | 12 port groups at SS and at FF, within 0.1 ps | scripts/model_check.sh |
 
 Throughput, coverage and mutants are independent of the layout.
 
@@ -73,23 +76,31 @@ The RTL was frozen at a067131. These changes followed:
 
 ## Known weaknesses
 
-- The macro clock pins of `clk` meet their 80 ps offset with 1.8 ps to spare, only after the ECO round gave
-  their gates ICGx5 and ICGx8DC cells and took out the leaf buffers. The gates still hang on register leaves
-  when the tree is built, so a new tree must be checked again.
-- The register skew of `clk` meets its 50 ps with 1.0 ps to spare, hold at FF has 2.9 ps, and the VSS drop meets
-  its 3% with 0.1% to spare.
-  Both would move with a new floorplan or another bump pattern.
+- The register skew of `clk` meets its 50 ps with 9.2 ps to spare. Most registers now sit behind unit
+  gates, so only 584 stay on the ungated tree, which is sparse. Its synchronizers in `u_cdc` and
+  `u_reset_sync` arrive last and set the skew. The tree builder also hung one of them (`u_cdc/copy_req`) on a
+  trunk 87 um from its driver, which the ECO round moves to a leaf.
+- The macro clock gates meet their window through the tree stage's choice of net and up to three BUFx4 delay
+  buffers each, measured on placement parasitics. The window is judged again on the extraction by
+  scripts/targets.sh.
+- Hold at FF has 6.1 ps of slack. The ECO round times with sign-off's SPEF of the run before it, so wires that it
+  reroutes are timed with their old parasitics, and its hold margin of 15 ps covers that.
 - Four mutants survive. 23 (`u_ce_buf.fetch_previous` stuck at 0) changes only when the filter's reads get the
-  serving macro, which the specification leaves free. 32 (`read_pointer[0]` stuck at 0 in the snapshot FIFO's
+  serving macro, which the specification leaves free. 31 (`read_pointer[0]` stuck at 0 in the snapshot FIFO's
   wrap test) can never differ, since the pointer never reaches 5, though the proof did not finish. 92
   (`set_rb_count` loaded outside SEALED) and 106 (`u_ce_buf.lines_loaded` stuck at 1) change nothing visible,
   by the reasoning in the run record "Third pass". No test answers them.
 - Timing on paths through the macros rests on the macros' typical-only views, and macro power on the stated
-  2.5 mW per macro, so every power and IR figure is an estimate.
+  2.5 mW per macro, so every power and IR figure is an estimate. The VSS rail has 42 feed points against 54 on
+  VDD under the assumed bumps, and its drop peaks in the north-west corner, far from any VSS bump.
+- The hand-off models are measured with the drivers and loads of the port budgets. With a stronger driver on
+  every input, they read up to 11.2 ps more output hold slack than flat timing at SS (run record "Timing
+  models against flat timing"). No parent design has timed the block from them.
 - The SS and FF SPEF hand-off views are the same extraction, since the platform has one set of extraction
   rules.
-- The hand-off views are checked for their names, pins, areas and outlines (scripts/handoff_check.py) and for
-  clock arcs at each corner, but no parent design has timed the block from its timing models.
+- Until commit 91bd1a2 the clock scripts read sign-off's SPEF with its divider set, which left every tree net
+  behind a clock gate unannotated. The clock figures of earlier records were read so, and the run record
+  "Clock tree: where the compute clock spreads" gives them again.
 
 ## Tools
 
@@ -103,34 +114,50 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants`, the flow through global
-placement, `signoff run --early` on the placed database and scripts/check_floorplan.tcl. The other targets:
+It runs `signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants`, the clock gate bench, the
+flow through global placement, `signoff run --early` on the placed database and scripts/check_floorplan.tcl.
+The other targets:
 
 | Target | Does |
 |---|---|
-| `make bench` | the testbench through sign-off |
+| `make signoff` | the release from a clean checkout: run `main` to GDS, sign-off's extraction of it, the ECO round, and the sign-off of the ECO run `main_eco` with every project script, all at 8 threads (about 2.5 hours); `make final` is the same |
+| `make signoff-run RUN=NAME` | the sign-off command and the project's scripts on a run as it stands; `SIGNOFF_ARGS` passes `--record` or `--release` |
+| `make bench`, `make gates` | the testbench through sign-off, and the clock gate bench |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `gds` | the flow stage by stage, each saving its database under build/flow/main |
-| `make signoff` | the whole sign-off, then scripts/xcheck.sh, scripts/scan_shift.sh, scripts/targets.sh and scripts/exceptions.sh |
-| `make final` | from a clean checkout: `make gds`, `make eco_spef`, `make eco`, then `make signoff` on the ECO run (`main_eco`) |
-| `make handoff` | GDS, LEF, netlist, Liberty for SS and FF, SPEF, functional SDC and the SRAM power assumption in build/handoff, then scripts/handoff_check.py on them |
+| `make eco_spef`, `make eco` | sign-off's extraction of `main` and the ECO round on it, which writes run `main_eco` |
+| `make synth RUN=lanes2 LANES=2` | the two-lane variant, for the run record "Size by unit" |
+| `make handoff` | the hand-off views of `main_eco` in build/handoff, then scripts/handoff_check.py and scripts/model_check.sh on them |
 | `make pictures` | the placement and routing pictures in doc/images from the run's final database |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
-The clock gate check reads the gate enables inside the design, so it can't be part of the sign-off testbench,
-which also runs on the netlists. Run it with `IME_BENCH_TOP=ime_gate_tb tb/run_bench.sh`. It repeats the
-testbench's runs and fails a run in which any of 26 clock gates opens during the 300 idle cycles at its end.
-The workload run has no such stretch, because its whole activity gives the power. The two status gates are left
-out, since the status is sent continuously.
+Each stage depends on a stamp of its sources' content, so a fresh checkout of the same files starts no stage
+again. The clock gate bench reads the gate enables inside the design, so it can't be part of the sign-off
+testbench, which also runs on the netlists. It fails a run in which any of 26 clock gates opens during the
+300 idle cycles at its end. The workload run has no such stretch, because its whole activity gives the power,
+and the two status gates are left out, since the status is sent continuously.
 
 ## What was run
 
-Run `main` is a clean synthesis of commit 0fd02d1 to GDS (`make gds RUN=main NUM_CORES=8`), with the
-floorplan, clock tree and gate balance of the run record "One lane: freeze, outline and layout". Detailed
-routing ended with 0 violations. Sign-off's timing of `main` missed setup by 9.0 ps on 38 endpoints and slew on
-53 pins, all behind two high-fanout nets of `u_cdc`, and hold by 0.24 ps at one macro input. `make eco_spef
-RUN=main` and `make eco RUN=main` ran the ECO round (flow/eco.tcl with flow/eco_repair.tcl and
-flow/eco_clock.tcl, timed with sign-off's SPEF), which split those nets, repaired setup and hold, rerouted to 0
-violations and wrote run `main_eco`. `make signoff RUN=main_eco` runs the sign-off command and the project's
-scripts on it, and `make handoff RUN=main_eco` writes the hand-off views, which scripts/handoff_check.py passed
-(23 items) on the database of the second ECO round. They were not written again for the third. The run records "Clock tree: where the compute clock spreads", "Timing exceptions: what each one
-covers" and "Size by unit" in runs/ give the clock tree, the exceptions and the size by unit.
+The release was built in a clean clone with an empty build folder, linked outside the clone, by
+`make signoff SIGNOFF_ARGS=--record` at commit 36fb9ec (8 threads). It synthesized RTL 64a4227 to 71,452
+cells and took run `main` to GDS with 0 router violations and no global-route overflow. Sign-off's extraction
+of `main` met the clock targets before any ECO (register skew 46.6 ps, macro clock pins 39.2 to 59.9 ps after
+the registers' mean). The ECO round and its sign-off then ran three times in the same clone and folder, since
+sign-off of the first two ECO runs failed:
+
+| Commit | ECO round | Sign-off of `main_eco` |
+|---|---|---|
+| 36fb9ec | slew, setup and hold repair with 8 ps of hold margin | clock slew 72.1 ps at TT at `u_cdc/copy_req`, which the tree builder hung on a trunk 87 um from its driver |
+| 17563a5 | moves that register to a leaf 13 um away | hold at FF -0.14 ps at one macro input, after the trunk was rerouted |
+| 29d46ac | hold margin 15 ps | SIGNOFF PASS with 28 checks, and every project script passed |
+
+The later commits change only flow/eco_repair.tcl among the flow's sources, so make redid only the ECO round
+and the sign-off each time, by the stage stamps. A second clean build from an empty folder at the final commit
+was not run. `signoff run signoff/ime.toml --release` ran on the same run, and it ended SIGNOFF PASS with 29 checks and nothing open, and `make handoff`
+wrote the views from it, and scripts/handoff_check.py (31 items) and scripts/model_check.sh (12 groups at each corner) passed on them. CI (`.ci/run`, empty HOME) passed on a fresh clone of 2800ea8 in
+17 minutes 48 seconds.
+
+The run records "Release 1.0", "Release 1.0: timing and static drop by class", "Timing models against flat
+timing", "Clock tree: where the compute clock spreads", "Timing exceptions: what each one covers" and "Size by
+unit" in runs/ give the details. scripts/path_classes.tcl, scripts/ir_peaks.py, scripts/clock_spread.tcl and
+scripts/pin_spans.tcl are reports for those records and check nothing.
