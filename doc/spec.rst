@@ -710,6 +710,11 @@ After the tree is built, ``flow/clock_balance.tcl`` moves any register clock gat
 average more than 6 ps from the ungated registers' mean: it puts a buffer ahead of an early gate, and clocks a
 late one from one tree level higher, whichever brings its registers nearer.
 
+The macro clock gates (ICGx5, each beside its macro clock pin) are kept off the tree while it is built. Then
+``flow/clock_balance.tcl`` hangs each of them on the nearby net of the ungated tree that puts its pin nearest
+55 ps after the registers' mean, the middle of the window, and puts BUFx4 delay buffers ahead of a gate where no
+net comes within 8 ps of that.
+
 
 Sizes and margins
 =================
