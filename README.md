@@ -154,8 +154,8 @@ sign-off of the first two ECO runs failed:
 The later commits change only flow/eco_repair.tcl among the flow's sources, so make redid only the ECO round
 and the sign-off each time, by the stage stamps. A second clean build from an empty folder at the final commit
 was not run. `signoff run signoff/ime.toml --release` ran on the same run, and it ended SIGNOFF PASS with 29 checks and nothing open, and `make handoff`
-wrote the views from it, and scripts/handoff_check.py (31 items) and scripts/model_check.sh (12 groups at each corner) passed on them. CI (`.ci/run`, empty HOME) passed on a fresh clone of 2800ea8 in
-17 minutes 48 seconds.
+wrote the views from it, and scripts/handoff_check.py (31 items) and scripts/model_check.sh (12 groups at each corner) passed on them. CI (`.ci/run`, empty HOME) passed on a fresh clone of e7c7fa2 in
+14 minutes.
 
 The run records "Release 1.0", "Release 1.0: timing and static drop by class", "Timing models against flat
 timing", "Clock tree: where the compute clock spreads", "Timing exceptions: what each one covers" and "Size by
