@@ -30,6 +30,7 @@ SETTINGS_synth := $(DONT_USE) lanes $(LANES)
 SOURCES_floorplan := flow/outline.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl $(LIBRARY)
 SOURCES_global_place := flow/place.tcl flow/pins.tcl $(LIBRARY)
 SOURCES_cts := flow/clock.tcl flow/clock_repair.tcl flow/clock_balance.tcl $(LIBRARY)
+SOURCES_route := flow/global_route_pre.tcl flow/global_route_post.tcl $(LIBRARY)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -97,7 +98,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 # Routing
 route: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(ORFS) do-route
 
 # Final database and layout

@@ -1,6 +1,7 @@
 # Khulna-IME repair after the clock tree
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $::ime::flow scan.tcl]
 
 # Read the constraints again with the tree
 # Port delays now count from the mean arrival at the registers, as sign-off counts them.
@@ -16,8 +17,19 @@ ime::balance_clock_gates
 # Hang the macro clock gates on the tree
 ime::hang_macro_gates $::ime::macro_gates
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Stitch the chains again by clock leaf
+ime::restitch_scan_chains
+estimate_parasitics -placement
+
+# Repair setup, then hold by class at both corners
+# Functional paths get the flow's hold margin first, with the scan inputs set aside, and the shift paths get
+# their own margin after. Both margins are set in setup.tcl with their reasons.
+repair_timing_helper -setup
+set scan_inputs [get_pins [lmap inst [ime::instances_of SDFH*] { string cat [$inst getName] /SI }]]
+set_false_path -hold -to $scan_inputs
+repair_timing_helper -hold
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::ime::shift_hold_margin -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -71,6 +71,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(IME_FLOW)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(IME_FLOW)/global_route_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(IME_FLOW)/setup.tcl

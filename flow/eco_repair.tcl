@@ -178,12 +178,16 @@ puts "eco: split $index nets for slew"
 # The slew margin keeps the repaired nets clear of the limit once the new wires are extracted.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Repair setup, then hold
+# Repair setup, then hold by class
 # The margins cover the gap between this session's timing and sign-off's after the reroute. Moving a register
 # off a clock trunk reroutes the trunk, which this session still times with its old wires, and in the
-# release's first try a macro input that this session held at 8 ps or more came out 0.14 ps short. So hold
-# keeps the flow's 15 ps.
+# release's first try a macro input that this session held at 8 ps or more came out 0.14 ps short. So functional
+# hold keeps the flow's 15 ps, and the shift paths get the margin that setup.tcl gives with its reason.
 repair_timing -setup -setup_margin 8 -repair_tns 100
+set scan_inputs [get_pins [lmap inst [ime::instances_of SDFH*] { string cat [$inst getName] /SI }]]
+set_false_path -hold -to $scan_inputs
 repair_timing -hold -hold_margin 15
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $::ime::shift_eco_hold_margin
 report_worst_slack -max
 report_worst_slack -min

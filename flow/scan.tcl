@@ -142,46 +142,127 @@ proc ime::loads {net depth} {
     return [lsort -unique $found]
 }
 
-# Sort instances by location
-proc ime::by_location {insts axis order} {
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        lappend keyed [list [expr {$axis eq "x" ? $x : $y}] [$inst getName] $inst]
-    }
-    return [lmap item [lsort -integer -index 0 $order $keyed] { lindex $item 2 }]
-}
-
-# Order one chain as a U from its scan_in up the west half and down the east half
-proc ime::order_chain {insts} {
-    set by_x [ime::by_location $insts x -increasing]
-    set half [expr {[llength $by_x] / 2}]
-    set west [ime::by_location [lrange $by_x 0 [expr {$half - 1}]] y -increasing]
-    set east [ime::by_location [lrange $by_x $half end] y -decreasing]
-    return [concat $west $east]
-}
-
-# Stitch the scan chains by location
-# Chains never mix clocks. A synchronizer's first stage is followed by its own second stage, so its output
-# feeds nothing but that stage, and so no chain ends on a first stage.
-proc ime::stitch_scan_chains {} {
-    variable clk_chains
-    variable cfg_clk_chains
-    set block [ime::block]
-
-    # Group the flip-flops by clock
-    set domains {clk {} cfg_clk {}}
-    foreach inst [ime::instances_of SDFH*] {
-        set root [ime::clock_root [$inst findITerm CLK]]
-        if {![dict exists $domains $root]} {
-            error "scan: [$inst getName] is clocked from '$root'"
+# Find the clock gate or port behind a clock pin
+# Walks back through buffers and inverters to the first clock gate, or to the clock port if there is none.
+proc ime::clock_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
         }
-        dict lappend domains $root $inst
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
     }
+    return ""
+}
 
-    # Find the synchronizer first stages
-    # A first stage samples a reset port or a flip-flop of the other clock, through its own reset logic at
-    # most, and feeds one flip-flop of its own clock and nothing else.
+# Give the location of a unit, its first flip-flop, in dbu
+proc ime::unit_location {unit} {
+    return [[lindex $unit 0] getLocation]
+}
+
+# Give the centre of a list of units in dbu
+proc ime::centre {units} {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $units {
+        lassign [ime::unit_location $unit] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $units]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Order items by nearest neighbour from a start point
+# Each item is a list of its location and its payload.
+proc ime::nearest_path {items start} {
+    set order {}
+    lassign $start x y
+    while {[llength $items]} {
+        set best 0
+        set best_distance -1
+        set index 0
+        foreach item $items {
+            lassign [lindex $item 0] item_x item_y
+            set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+            if {$best_distance < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+            incr index
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend order [lindex $item 1]
+        lassign [lindex $item 0] x y
+    }
+    return $order
+}
+
+# Order units by clock group from a start point
+# Units are grouped by the first key, and inside that by the second. Groups follow each other by nearest
+# centre, and units inside a group by nearest location, so that neighbours on a chain share a clock branch.
+proc ime::order_by_clock {units keys start} {
+    set groups {}
+    foreach unit $units {
+        dict lappend groups [lindex [dict get $keys [[lindex $unit 0] getName]] 0] $unit
+    }
+    set items {}
+    dict for {key members} $groups {
+        lappend items [list [ime::centre $members] $members]
+    }
+    set order {}
+    set point $start
+    foreach members [ime::nearest_path $items $point] {
+        set subgroups {}
+        foreach unit $members {
+            dict lappend subgroups [lindex [dict get $keys [[lindex $unit 0] getName]] 1] $unit
+        }
+        set subitems {}
+        dict for {key subunits} $subgroups {
+            lappend subitems [list [ime::centre $subunits] $subunits]
+        }
+        foreach subunits [ime::nearest_path $subitems $point] {
+            set unit_items [lmap unit $subunits { list [ime::unit_location $unit] $unit }]
+            foreach unit [ime::nearest_path $unit_items $point] {
+                lappend order $unit
+                set point [ime::unit_location $unit]
+            }
+        }
+    }
+    return $order
+}
+
+# Key each flip-flop by its clock gate and its clock net
+proc ime::clock_keys {insts} {
+    set keys {}
+    foreach inst $insts {
+        set clock_pin [$inst findITerm CLK]
+        dict set keys [$inst getName] [list [ime::clock_gate $clock_pin] [[$clock_pin getNet] getName]]
+    }
+    return $keys
+}
+
+# Find the synchronizer first stages
+# A first stage samples a reset port or a flip-flop of the other clock, through its own reset logic at most,
+# and feeds one flip-flop of its own clock and nothing else. Returns each first stage with its second.
+proc ime::synchronizer_stages {domains} {
     set domain_of {}
     dict for {domain insts} $domains {
         foreach inst $insts {
@@ -189,7 +270,6 @@ proc ime::stitch_scan_chains {} {
         }
     }
     set second_of {}
-    set is_second {}
     dict for {domain insts} $domains {
         foreach inst $insts {
             set foreign 0
@@ -214,48 +294,84 @@ proc ime::stitch_scan_chains {} {
                 continue
             }
             dict set second_of [$inst getName] $second
-            dict set is_second [$second getName] 1
         }
     }
-    puts "scan: [dict size $second_of] synchronizer first stages"
+    return $second_of
+}
 
-    # Spread each clock over its chains by stripes of equal count from west to east
+# Group the flip-flops by clock domain
+proc ime::scan_domains {} {
+    set domains {clk {} cfg_clk {}}
+    foreach inst [ime::instances_of SDFH*] {
+        set root [ime::clock_root [$inst findITerm CLK]]
+        if {![dict exists $domains $root]} {
+            error "scan: [$inst getName] is clocked from '$root'"
+        }
+        dict lappend domains $root $inst
+    }
+    return $domains
+}
+
+# Stitch the scan chains by clock group
+# Chains never mix clocks. Each clock's flip-flops are ordered gate by gate, nearest first, from its westmost
+# scan_in pin, and the order is cut into chains of equal length. A synchronizer's first stage is followed by
+# its own second stage, which its output feeds and nothing else, so no chain ends on a first stage. A step
+# from one gate's group to the next is left to hold repair rather than a lock-up latch, because the groups
+# share one tree and the next group starts beside the last one.
+proc ime::stitch_scan_chains {} {
+    variable clk_chains
+    variable cfg_clk_chains
+    set block [ime::block]
+    set domains [ime::scan_domains]
+    set second_of [ime::synchronizer_stages $domains]
+    puts "scan: [dict size $second_of] synchronizer first stages"
+    set is_second {}
+    foreach second [dict values $second_of] {
+        dict set is_second [$second getName] 1
+    }
+
     set chains {}
     foreach {domain indexes} [list clk $clk_chains cfg_clk $cfg_clk_chains] {
-        set insts {}
+        set units {}
         foreach inst [dict get $domains $domain] {
-            if {![dict exists $is_second [$inst getName]]} {
-                lappend insts $inst
+            if {[dict exists $is_second [$inst getName]]} {
+                continue
+            }
+            if {[dict exists $second_of [$inst getName]]} {
+                lappend units [list $inst [dict get $second_of [$inst getName]]]
+            } else {
+                lappend units [list $inst]
             }
         }
-        set insts [ime::by_location $insts x -increasing]
 
         # Take the chain ports in west-to-east order of their scan_in pins
         set ports {}
         foreach index $indexes {
             set bterm [$block findBTerm "scan_in\[$index\]"]
-            set x 0
-            foreach pin [$bterm getBPins] {
-                set x [[$pin getBBox] xMin]
-            }
-            lappend ports [list $x $index]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend ports [list [$box xMin] [$box yMin] $index]
         }
-        set ports [lmap item [lsort -integer -index 0 $ports] { lindex $item 1 }]
+        set ports [lsort -integer -index 0 $ports]
 
-        set count [llength $ports]
-        set total [llength $insts]
-        for {set k 0} {$k < $count} {incr k} {
-            set first [expr {$k * $total / $count}]
-            set last [expr {($k + 1) * $total / $count - 1}]
-            set order {}
-            foreach inst [ime::order_chain [lrange $insts $first $last]] {
-                lappend order $inst
-                if {[dict exists $second_of [$inst getName]]} {
-                    lappend order [dict get $second_of [$inst getName]]
-                }
-            }
-            dict set chains [lindex $ports $k] $order
+        # Order by clock gate and cut into chains
+        set keys [ime::clock_keys [dict get $domains $domain]]
+        foreach name [dict keys $keys] {
+            dict set keys $name [list [lindex [dict get $keys $name] 0] [lindex [dict get $keys $name] 0]]
         }
+        set order [ime::order_by_clock $units $keys [lrange [lindex $ports 0] 0 1]]
+        set total [llength [dict get $domains $domain]]
+        set count [llength $ports]
+        set k 0
+        set chain {}
+        foreach unit $order {
+            lappend chain {*}$unit
+            if {[llength $chain] >= ($k + 1) * $total / $count - $k * $total / $count && $k < $count - 1} {
+                dict set chains [lindex $ports $k 2] $chain
+                set chain {}
+                incr k
+            }
+        }
+        dict set chains [lindex $ports $k 2] $chain
     }
 
     # Connect each chain from scan_in to scan_out
@@ -269,6 +385,131 @@ proc ime::stitch_scan_chains {} {
         ime::drive_port "scan_out\[$index\]" $net
         puts "scan: chain $index has [llength $order] flip-flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
     }
+}
+
+# Find the scan flip-flop that a net reaches at SI, through buffers
+proc ime::next_on_chain {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            return $inst
+        }
+        if {[string match BUF* $master]} {
+            set found [ime::next_on_chain [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+# Remove the buffers that drove the old scan wires and drive nothing now
+# Only buffers behind the given nets are taken, since the tree's dummy loads drive nothing too.
+proc ime::remove_unloaded_buffers {nets} {
+    set removed 0
+    set names [lmap net $nets { $net getName }]
+    foreach name [lsort -unique $names] {
+        set net [[ime::block] findNet $name]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+            set driver [[lindex [$net getITerms] 0] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            set net $input
+        }
+    }
+    return $removed
+}
+
+# Stitch each chain again by clock leaf after the tree
+# The chain keeps its flip-flops, its first and its last, and the rest is ordered gate by gate and leaf by
+# leaf, so that neighbours share a leaf buffer wherever the tree allows. Buffers that placement put on the
+# old scan wires and that drive nothing afterwards are removed.
+proc ime::restitch_scan_chains {} {
+    set block [ime::block]
+    set domains [ime::scan_domains]
+    set second_of [ime::synchronizer_stages $domains]
+    set is_second {}
+    foreach second [dict values $second_of] {
+        dict set is_second [$second getName] 1
+    }
+    set steps_before 0
+    set steps_after 0
+    set old_nets {}
+    foreach index {0 1 2 3 4 5 6 7} {
+
+        # Follow the chain as stitched
+        set bterm [$block findBTerm "scan_in\[$index\]"]
+        set chain {}
+        set inst [ime::next_on_chain [$bterm getNet]]
+        set head_net ""
+        while {$inst ne ""} {
+            if {$head_net eq ""} {
+                set head_net [[$inst findITerm SI] getNet]
+            }
+            lappend chain $inst
+            set inst [ime::next_on_chain [[$inst findITerm QN] getNet]]
+        }
+        if {[llength $chain] < 3} {
+            error "scan: chain $index has [llength $chain] flip-flops after the tree"
+        }
+
+        # Make units and order the middle by gate and leaf from the first unit
+        set units {}
+        foreach inst $chain {
+            if {[dict exists $is_second [$inst getName]]} {
+                continue
+            }
+            if {[dict exists $second_of [$inst getName]]} {
+                lappend units [list $inst [dict get $second_of [$inst getName]]]
+            } else {
+                lappend units [list $inst]
+            }
+        }
+        set keys [ime::clock_keys $chain]
+        set first [lindex $units 0]
+        set last [lindex $units end]
+        set order [list $first {*}[ime::order_by_clock [lrange $units 1 end-1] $keys [ime::unit_location $first]] $last]
+        set flat [concat {*}$order]
+        if {[llength $flat] != [llength $chain]} {
+            error "scan: chain $index has [llength $chain] flip-flops but the new order [llength $flat]"
+        }
+
+        # Count the steps between leaves before and after
+        foreach {list counter} [list $chain steps_before $flat steps_after] {
+            set previous ""
+            foreach inst $list {
+                set leaf [lindex [dict get $keys [$inst getName]] 1]
+                if {$previous ne "" && $leaf ne $previous} {
+                    incr $counter
+                }
+                set previous $leaf
+            }
+        }
+
+        # Connect the new order
+        foreach inst $chain {
+            lappend old_nets [[$inst findITerm SI] getNet]
+            [$inst findITerm SI] disconnect
+        }
+        set net $head_net
+        foreach inst $flat {
+            [$inst findITerm SI] connect $net
+            set net [[$inst findITerm QN] getNet]
+        }
+        puts "scan: chain $index has [llength $flat] flip-flops, from [[lindex $flat 0] getName] to [[lindex $flat end] getName]"
+    }
+    puts "scan: steps between clock leaves went from $steps_before to $steps_after"
+    puts "scan: removed [ime::remove_unloaded_buffers $old_nets] buffers left without loads"
 }
 
 # Add a port buffer beside a port's pin

@@ -26,6 +26,13 @@ namespace eval ime {
     variable macro_tolerance 8.0
     variable macro_buffer BUFx4_ASAP7_75t_L
 
+    # Hold margins of the shift paths in ps
+    # A scan input is repaired to shift_hold_margin after the tree and to shift_eco_hold_margin in the ECO
+    # round, where functional paths keep the flow's 15 ps. The specification's Sizes and margins gives the
+    # reasons and the runs that measured them.
+    variable shift_hold_margin 5.0
+    variable shift_eco_hold_margin 5.0
+
     # Scan chains per clock
     variable clk_chains {0 1 2 3 4 5 6}
     variable cfg_clk_chains {7}

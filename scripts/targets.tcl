@@ -94,6 +94,20 @@ set share [expr {$total ? 100.0 * $slvt / $total : 100.0}]
 result [expr {$total > 0 && $share <= 35}] [format "SLVT share %.1f%% of standard cells, at most 35%% (%d of %d; fill, tap and decap cells left out: %s)" \
     $share $slvt $total [expr {$excluded eq "" ? "none" : $excluded}]]
 
+# Count the hold buffers
+# The resizer names every hold buffer hold<N>, at the top or inside a module's hierarchy, in the tree stage,
+# at global route and in the ECO round alike.
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+        dict incr hold_buffers [[$inst getMaster] getName]
+    }
+}
+set hold_count [tcl::mathop::+ 0 {*}[dict values $hold_buffers]]
+set hold_kinds [join [lmap {master count} $hold_buffers { format "%d %s" $count $master }] ", "]
+result [expr {$hold_count <= 2000}] [format "hold buffers %d, at most 2000 (%s)" $hold_count \
+    [expr {$hold_kinds eq "" ? "none" : $hold_kinds}]]
+
 # Report the final utilization
 # The specification sets the starting figure only. The final one shows what repair and the clock tree added.
 lassign [areas $block] cells macros core count

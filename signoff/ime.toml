@@ -132,3 +132,14 @@ reason = "register bits loaded only with a constant 1, which synthesis removes"
 [[retimed]]
 registers = ["u_re_in.s1_j[*]"]
 reason = "synthesis moves lane 0's phase select from ahead of the stage-1 j register to behind it, where it picks lane 1's bit or a register of look_j[0] named s1_j[0][1]"
+
+# Release 1.1 area and power
+# Release 1.0 (3b27063) had 10,203 um2 of standard cells and 38.04 mW of workload power, of which about
+# 560 um2 were hold buffers on the scan chains and 1.24 mW leakage.
+[[goal]]
+figure = "cell_area_um2"
+max = 9900.0
+
+[[goal]]
+figure = "power_mw"
+max = 37.5
