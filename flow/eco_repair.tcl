@@ -184,10 +184,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # release's first try a macro input that this session held at 8 ps or more came out 0.14 ps short. So functional
 # hold keeps the flow's 15 ps, and the shift paths get the margin that setup.tcl gives with its reason.
 repair_timing -setup -setup_margin 8 -repair_tns 100
-set scan_inputs [get_pins [lmap inst [ime::instances_of SDFH*] { string cat [$inst getName] /SI }]]
-set_false_path -hold -to $scan_inputs
+
+# Repair hold, functional paths first
+set shift_pins [get_pins [lmap inst [ime::instances_of SDFH*] { string cat [$inst getName] /SI }]]
+set_false_path -hold -to $shift_pins
 repair_timing -hold -hold_margin 15
-unset_path_exceptions -hold -to $scan_inputs
+unset_path_exceptions -hold -to $shift_pins
 repair_timing -hold -hold_margin $::ime::shift_eco_hold_margin
 report_worst_slack -max
 report_worst_slack -min

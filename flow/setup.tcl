@@ -31,7 +31,7 @@ namespace eval ime {
     # round, where functional paths keep the flow's 15 ps. The specification's Sizes and margins gives the
     # reasons and the runs that measured them.
     variable shift_hold_margin 5.0
-    variable shift_eco_hold_margin 5.0
+    variable shift_eco_hold_margin 10.0
 
     # Scan chains per clock
     variable clk_chains {0 1 2 3 4 5 6}
