@@ -25,7 +25,10 @@ estimate_parasitics -placement
 # Functional paths get the flow's hold margin first, with the scan inputs set aside, and the shift paths get
 # their own margin after. Both margins are set in setup.tcl with their reasons.
 repair_timing_helper -setup
-set scan_inputs [get_pins [lmap inst [ime::instances_of SDFH*] { string cat [$inst getName] /SI }]]
+set scan_inputs [get_pins -hierarchical */SI]
+if {[llength $scan_inputs] != [llength [ime::instances_of SDFH*]]} {
+    error "found [llength $scan_inputs] scan inputs for [llength [ime::instances_of SDFH*]] scan flip-flops"
+}
 set_false_path -hold -to $scan_inputs
 repair_timing_helper -hold
 unset_path_exceptions -hold -to $scan_inputs

@@ -178,15 +178,35 @@ puts "eco: split $index nets for slew"
 # The slew margin keeps the repaired nets clear of the limit once the new wires are extracted.
 repair_design -slew_margin 10 -cap_margin 10
 
-# Repair setup, then hold by class
+# Set the setup margin
 # The margins cover the gap between this session's timing and sign-off's after the reroute. Moving a register
 # off a clock trunk reroutes the trunk, which this session still times with its old wires, and in the
 # release's first try a macro input that this session held at 8 ps or more came out 0.14 ps short. So functional
 # hold keeps the flow's 15 ps, and the shift paths get the margin that setup.tcl gives with its reason.
-repair_timing -setup -setup_margin 8 -repair_tns 100
+set ::ime::setup_margin 8.0
+
+# Swap SLVT cells with slack to LVT
+source [file join $::ime::flow eco_vt.tcl]
+
+# Repair setup
+repair_timing -setup -setup_margin $::ime::setup_margin -repair_tns 100
+
+# Count the swapped cells that setup repair took back to SLVT
+set back 0
+foreach name $::ime::vt_swapped {
+    set inst [[ime::block] findInst $name]
+    if {$inst ne "NULL" && [string match *_SL [[$inst getMaster] getName]]} {
+        incr back
+    }
+}
+puts "eco: setup repair took $back of [llength $::ime::vt_swapped] swapped cells back to SLVT"
+ime::report_vt "after setup repair"
 
 # Repair hold, functional paths first
-set shift_pins [get_pins [lmap inst [ime::instances_of SDFH*] { string cat [$inst getName] /SI }]]
+set shift_pins [get_pins -hierarchical */SI]
+if {[llength $shift_pins] != [llength [ime::instances_of SDFH*]]} {
+    error "found [llength $shift_pins] scan inputs for [llength [ime::instances_of SDFH*]] scan flip-flops"
+}
 set_false_path -hold -to $shift_pins
 repair_timing -hold -hold_margin 15
 unset_path_exceptions -hold -to $shift_pins
