@@ -23,13 +23,16 @@ estimate_parasitics -placement
 
 # Repair setup, then hold by class at both corners
 # Functional paths get the flow's hold margin first, with the scan inputs set aside, and the shift paths get
-# their own margin after. Both margins are set in setup.tcl with their reasons.
+# their own margin after. Both margins are set in setup.tcl with their reasons. The RVT hold buffers (HB1 to
+# HB4), which the platform's dont-use list bars with every *xp* cell, are freed for hold repair only, because
+# one of them gives the delay of two or three BUFx2 and release 1.0 took 7,692 hold buffers.
 repair_timing_helper -setup
 set scan_inputs [get_pins -hierarchical */SI]
 if {[llength $scan_inputs] != [llength [ime::instances_of SDFH*]]} {
     error "found [llength $scan_inputs] scan inputs for [llength [ime::instances_of SDFH*]] scan flip-flops"
 }
 set_false_path -hold -to $scan_inputs
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing_helper -hold
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $::ime::shift_hold_margin -verbose
