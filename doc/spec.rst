@@ -466,9 +466,18 @@ Scan
 The design is full scan. ASAP7's scan flip-flop ``SDFH`` has only a QN output, so the chains invert, and a
 chain of an odd number of flip-flops returns the pattern inverted. The scan shift simulation expects exactly
 that. There are eight chains, on ``scan_in[7:0]`` and ``scan_out[7:0]``, and no chain mixes ``clk`` and
-``cfg_clk``. Chain 7 holds the configuration domain, and chains 0 to 6 share the compute domain evenly. The chains
-are stitched by location after placement, so that each chain's order follows the placed cells. In the RTL,
-``scan_in`` is unused and ``scan_out`` is tied to 0. The macros are not scanned.
+``cfg_clk``. Chain 7 holds the configuration domain, and chains 0 to 6 share the compute domain evenly, within
+one flip-flop of each other. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied to 0. The macros are not
+scanned.
+
+The chains follow the clock tree, because a shift step between two flip-flops on one leaf buffer has almost no
+skew and needs no hold buffer. After global placement, each domain's flip-flops are ordered by unit clock gate,
+the gates one after the other by nearest centre and the flip-flops inside a gate by nearest location, starting
+at the westmost ``scan_in`` pin, and the order is cut into the domain's chains. After the tree is built, each
+chain keeps its flip-flops and its two ends and is ordered again by gate and then by leaf buffer in the same way.
+A step from one group to the next is left to hold repair, with no lock-up latch, because both groups hang on the
+same tree and the next group starts beside the last one, so the step has the skew of any two leaves of the tree.
+A synchronizer's first stage is always followed by its own second stage, so no chain ends on a first stage.
 
 
 Memories and address maps
@@ -713,7 +722,9 @@ late one from one tree level higher, whichever brings its registers nearer.
 The macro clock gates (ICGx5, each beside its macro clock pin) are kept off the tree while it is built. Then
 ``flow/clock_balance.tcl`` hangs each of them on the nearby net of the ungated tree that puts its pin nearest
 55 ps after the registers' mean, the middle of the window, and puts BUFx4 delay buffers ahead of a gate where no
-net comes within 8 ps of that.
+net comes within 8 ps of that. An earlier aim would win back hold at the macro inputs, but the extraction of
+release 1.0 read the macro pins 15.6 ps before to 5.2 ps after the tree stage's aim, so an aim of 45 ps would
+put the earliest at about 29 ps, outside the window. The aim therefore stays at 55 ps.
 
 
 Sizes and margins
@@ -791,6 +802,48 @@ setup uncertainty less the outside delay, and it covers the pin-to-register wire
 
 The tightest is ``ce_``, which after 25 ps of setup leaves about 355 ps for about 40 um of wire over the
 estimate macros and a buffer. No logic is allowed between a pin and its register.
+
+Hold margins
+------------
+
+Hold is repaired three times: after the tree on estimated wires, after global routing on the global routes,
+and in the ECO round on sign-off's extraction of the routed block. Each repair adds a margin to the 10 ps hold
+uncertainty, and the margin depends on the class of the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 14 26
+
+   * - Class
+     - After the tree
+     - After global routing
+     - ECO round
+     - Measured drift, release 1.0
+   * - Functional: flip-flop D and SE, clock gate enables, macro inputs, ports
+     - 15 ps
+     - 15 ps
+     - 15 ps
+     - down to -12.2 ps (tree to routed), -9.3 ps (ECO)
+   * - Shift: flip-flop SI
+     - 5 ps
+     - not repaired
+     - 10 ps
+     - down to -11.2 ps (tree to routed), -9.7 ps (ECO)
+
+A shift step between flip-flops on one leaf buffer has almost no skew, but at FF a flip-flop's clock-to-QN is
+only about the SI hold time plus the uncertainty plus 15 ps. With the flow's margin every such step took a
+buffer, and shift steps carried 5,843 of the 7,692 hold buffers of release 1.0. Shift paths therefore get their
+own margins, and functional paths keep 15 ps, which covers the ECO round's reroutes. The drift is the change of
+an endpoint's hold slack at FF between two stages, with no buffer added on it in between, as the run record
+"Release 1.0: where the hold buffers go" gives it for runs ``main`` and ``main_eco``.
+
+* After the tree, 5 ps keeps most shift steps clear of repair. A step that drifts below zero by the routed
+  block, at most by about 6 ps on the release 1.0 figures, is repaired in the ECO round.
+* After global routing, the shift paths are left out of the repair, because the global routes say no more about
+  a short scan wire than the estimate did, and the ECO round repairs the same paths on extracted wires.
+* In the ECO round, scan inputs whose buffers the round left alone lost up to 9.7 ps between ``main`` and
+  ``main_eco`` of release 1.0, none of them below the clock net that the round changed, so 10 ps covers that.
+  The round is the last repair, so sign-off's hold slack is at or above zero where the drift stays within it.
 
 Macro read and write
 --------------------

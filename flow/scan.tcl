@@ -50,8 +50,9 @@ proc ime::swap_scan_flops {} {
 }
 
 # Find the clock port behind a clock pin
-# Walks back through buffers, inverters and clock gates to a port.
-proc ime::clock_root {iterm} {
+# Walks back through buffers, inverters and clock gates to a port. With gate set, the walk stops at the first
+# clock gate and gives its name instead.
+proc ime::clock_root {iterm {gate 0}} {
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -67,6 +68,9 @@ proc ime::clock_root {iterm} {
             return ""
         }
         set inst [$driver getInst]
+        if {$gate && [string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
         set input [$inst findITerm CLK]
         if {$input eq "NULL"} {
             set input [$inst findITerm A]
@@ -140,35 +144,6 @@ proc ime::loads {net depth} {
         lappend found other
     }
     return [lsort -unique $found]
-}
-
-# Find the clock gate or port behind a clock pin
-# Walks back through buffers and inverters to the first clock gate, or to the clock port if there is none.
-proc ime::clock_gate {iterm} {
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            return [$driver getName]
-        }
-        set input [$driver findITerm A]
-        if {$input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
 }
 
 # Give the location of a unit, its first flip-flop, in dbu
@@ -254,7 +229,7 @@ proc ime::clock_keys {insts} {
     set keys {}
     foreach inst $insts {
         set clock_pin [$inst findITerm CLK]
-        dict set keys [$inst getName] [list [ime::clock_gate $clock_pin] [[$clock_pin getNet] getName]]
+        dict set keys [$inst getName] [list [ime::clock_root $clock_pin 1] [[$clock_pin getNet] getName]]
     }
     return $keys
 }

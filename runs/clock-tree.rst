@@ -169,3 +169,81 @@ The register skew target was met with 12.4 ps to spare, not 1.0 ps, and the macr
 lower bound and 19.3 ps below the upper one. The tree stage's placement estimate for such gates on the nearest
 register leaves read 47 to 52 ps, close to the extraction, so flow/setup.tcl aims the macro gates at 55 ps,
 the middle of the window.
+
+
+Clock slew at FF
+----------------
+
+On release 1.0's ``main_eco`` with sign-off's extraction, scripts/targets.sh named a leaf buffer input as the worst
+``clk`` tree pin at FF and the root at SS::
+
+    REPORT clk func SS clock-tree slew 103.6 ps at clkbuf_0_clk/A, worst of 10595 pins (the SDC sets no -clock_path limit)
+    REPORT clk func FF clock-tree slew 90.7 ps at clkbuf_leaf_50_clk_regs/A, worst of 10595 pins (the SDC sets no -clock_path limit)
+
+The leaf pin is nearly as slow at SS (94.4 ps), where it ranks third behind the root and ``delaybuf_11_clk/A``. The
+script prints only the worst pin of each clock, so the SS line does not show it. Over all 10,595 pins the FF slew
+is 0.59 of the SS slew at the median, but the five buffer inputs on ``clknet_3_4_0_clk_regs`` keep 0.89 to 0.96 of
+it.
+
+That net is the cause. The tree builder placed ``clkbuf_3_4_0_clk_regs`` (``BUFx12f``) at (117.3, 66.7) um and gave
+it leaf buffers 55 to 89 um away to the south-west. The net is routed as a chain through those leaves, 160 um in
+all on M4 and M5, with 2.7 kohm and 20.9 fF of wire between the driver and ``clkbuf_leaf_50_clk_regs/A``
+at (93.2, 1.4) um. The driver switches three times faster at FF, but the wire delay to the pin does not change,
+and the slew at the far end is set by the wire. Both corners read one extraction. The FF Liberty gives the buffer inputs more
+capacitance (1.10 to 1.39 fF against 0.86 to 1.16 fF), which loads the net with 30.4 fF at FF against 28.9 fF at
+SS. The clock path reported at SS, then at FF::
+
+    Cap    Slew   Delay    Time   Description
+    28.88   34.19   27.51  283.04 ^ clkbuf_3_4_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+            94.41   29.93  312.98 ^ clkbuf_leaf_50_clk_regs/A (BUFx12_ASAP7_75t_L)
+
+    30.41   11.21   14.85  159.73 ^ clkbuf_3_4_0_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+            90.71   30.04  189.77 ^ clkbuf_leaf_50_clk_regs/A (BUFx12_ASAP7_75t_L)
+
+The script reads the layout correctly. Neither session printed STA-1650. The 770 unannotated drivers are the same
+at both corners, and each drives a net without routed wire. The FF session reads the platform's FF files, and every
+instance has a Liberty cell. The clock port has the same driving cell and load at both corners. The slew is the
+larger of rise and fall in the late analysis at both corners (90.7 and 89.9 ps at FF). Shift mode reads the same
+figure, because the pin's driver is a plain tree buffer with no gate or mux before it.
+
+The long net is built by ``clock_tree_synthesis`` itself. Rebuilt from the placed database of ``main`` with
+flow/clock.tcl, the tree came out with the same buffer at the same place and the same loads. Without that file's M5
+clock wire estimate, the tree changed and its worst leaf buffer input rose to 135.0 ps. flow/clock_balance.tcl
+hangs the two macro clock gates of ``u_fs_b0_hi`` on this net through their delay buffers, near the driver, which
+adds 0.2 ps to the wire delay at the pin. ``-distance_between_buffers 40`` leaves the net as it is, because the
+tree builder buffers only the segments between its branch points.
+
+A scripted repeater was then tried in the tree stage on release 1.0's placed database, at placement
+parasitics with the M5 estimate at SS. It put one ``BUFx12f`` halfway between the driver of each tree net and the
+centre of the loads over 60 ps. Three nets took one each, and the worst tree pin below the root fell from
+106.6 to 54.0 ps and the worst register clock pin from 85.1 ps (``u_cdc/copy_req``) to 36.0 ps. After the gate
+balance the skew estimate fell from 48.2 to 46.4 ps. But the macro clock gates were then hung on one of the
+repeaters' nets, which made 50 registers 14 ps later, and the skew estimate after hanging read 53.0 ps against
+52.4 ps without the step. The macro clock pins spread over 25.1 ps against 18.5 ps, in a window that allows 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree-stage estimate at SS, release 1.0 placement
+     - Without the step
+     - With the step
+   * - Worst tree pin below the root
+     - 106.6 ps
+     - 54.0 ps
+   * - Worst register clock pin
+     - 85.1 ps
+     - 36.0 ps
+   * - Register skew after gate balance
+     - 48.2 ps
+     - 46.4 ps
+   * - Register skew after macro gate hanging
+     - 52.4 ps
+     - 53.0 ps
+   * - Macro clock pins after the registers' mean
+     - 45.3 to 63.8 ps
+     - 49.4 to 74.5 ps
+
+The step is not in the flow of release 1.1. No limit is broken without it, and with it the macro window and the
+register skew lose margin unless the macro gate hanging learns to avoid the repeaters' nets, which was not tried
+through routing and sign-off. The long nets stay a known weakness of the tree. The SS line of scripts/targets.sh
+names only the worst pin of each clock, which is why the leaf did not show at SS.

@@ -258,7 +258,7 @@ figure or the run did not reach it.
      - 0
      - 0
      - 12,587
-     - :doc:`release`
+     - :doc:`release`, :doc:`hold-buffers`
    * - ``main_eco`` (release, first round)
      - 64a4227, ECO of 36fb9ec
      - GDS; sign-off failed clock slew at ``u_cdc/copy_req`` (72.1 ps at TT)
@@ -288,4 +288,4 @@ figure or the run did not reach it.
      - \-
      - 0 judged markers
      - 12,619
-     - :doc:`release`, :doc:`timing-and-ir`
+     - :doc:`release`, :doc:`timing-and-ir`, :doc:`hold-buffers`
