@@ -129,16 +129,17 @@ proc ime::slew_nets {} {
     foreach line [split $report "\n"] {
         if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
             set net [get_nets -of_objects [get_pins [ime::escape $pin_name]]]
-            dict set nets [get_full_name $net] 1
+            dict set nets [get_full_name $net] $net
         }
     }
-    return [dict keys $nets]
+    return [dict values $nets]
 }
 
 # Split a net into two halves behind buffers
 # The loads are divided at the median of their wider spread, and each half gets a buffer at its centre.
-proc ime::split_net {name index} {
-    set net [[ime::block] findNet $name]
+proc ime::split_net {sta_net index} {
+    set net [sta::sta_to_db_net $sta_net]
+    set name [$net getName]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -157,8 +158,11 @@ proc ime::split_net {name index} {
     foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
-        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [ime::escape $name]] \
-            -load_pins [get_pins [lmap load $group {ime::escape [lindex $load 0]}]] \
+        set pins [get_pins [lmap load $group {lindex $load 0}]]
+        if {[llength $pins] != [llength $group]} {
+            error "eco: found [llength $pins] of [llength $group] load pins of $name"
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $sta_net -load_pins $pins \
             -location [list $x $y] \
             -buffer_name eco_slew_${index}_$part -net_name eco_slew_${index}_$part
         incr part
@@ -168,8 +172,8 @@ proc ime::split_net {name index} {
 
 # Split every net with a slew miss
 set index 0
-foreach name [ime::slew_nets] {
-    ime::split_net $name $index
+foreach net [ime::slew_nets] {
+    ime::split_net $net $index
     incr index
 }
 puts "eco: split $index nets for slew"
