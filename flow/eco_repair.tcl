@@ -138,15 +138,11 @@ proc ime::slew_nets {} {
 # Split a net into two halves behind buffers
 # The loads are divided at the median of their wider spread, and each half gets a buffer at its centre.
 proc ime::split_net {sta_net index} {
-    set net [sta::sta_to_db_net $sta_net]
-    set name [$net getName]
+    set name [[sta::sta_to_db_net $sta_net] getName]
     set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
-            lappend loads [list "[$inst getName]/[[$iterm getMTerm] getName]" $x $y]
-        }
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == input && is_hierarchical == 0"] {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+        lappend loads [list $pin $x $y]
     }
     set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
     set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
@@ -158,10 +154,7 @@ proc ime::split_net {sta_net index} {
     foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group] * $dbu)}]
-        set pins [get_pins [lmap load $group {lindex $load 0}]]
-        if {[llength $pins] != [llength $group]} {
-            error "eco: found [llength $pins] of [llength $group] load pins of $name"
-        }
+        set pins [lmap load $group {lindex $load 0}]
         insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $sta_net -load_pins $pins \
             -location [list $x $y] \
             -buffer_name eco_slew_${index}_$part -net_name eco_slew_${index}_$part
