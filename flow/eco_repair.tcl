@@ -144,6 +144,10 @@ proc ime::split_net {sta_net index} {
         lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
         lappend loads [list $pin $x $y]
     }
+    if {[llength $loads] < 2} {
+        puts "eco: left $name with [llength $loads] load to repair_design"
+        return
+    }
     set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
     set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
     set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
