@@ -175,7 +175,7 @@ $(ECO_SPEF)/slow.spef: $(RESULTS)/6_final.gds $(VIEWS)
 	cp $(ECO_SPEF)/parasitics/FF.spef $(ECO_SPEF)/fast.spef
 	cp $(ECO_SPEF)/parasitics/SS.spef $(ECO_SPEF)/slow.spef
 
-SOURCES_eco := $(ECO_EDITS) flow/eco.tcl $(LIBRARY)
+SOURCES_eco := $(ECO_EDITS) flow/eco_vt.tcl flow/eco.tcl $(LIBRARY)
 SETTINGS_eco := $(ECO_EDITS)
 eco: $(ECO_RESULTS)/6_final.gds
 

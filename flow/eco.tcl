@@ -18,9 +18,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Note the nets and cells before the edits
+# A cell is noted by its master's name without the Vt suffix. The kit's Vt twins differ only in the implant
+# layer, so a cell swapped to its twin in place keeps its pins, its place and its wires.
+proc ime::footprint {inst} {
+    return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
+}
 set before {}
 foreach inst [[ime::block] getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+    dict set before [$inst getName] [list [ime::footprint $inst] [$inst getLocation]]
 }
 
 # Open the routing for changes
@@ -31,7 +36,7 @@ global_route -start_incremental
 # Unchanged cells are locked around detailed placement, so that only new and resized cells move.
 source $::env(IME_ECO_EDITS)
 foreach inst [[ime::block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [$inst getMaster]} {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [ime::footprint $inst]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -45,7 +50,7 @@ foreach inst [[ime::block] getInsts] {
 # Reroute the nets whose pins changed or moved
 foreach inst [[ime::block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [ime::footprint $inst] [$inst getLocation]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -56,6 +61,13 @@ foreach inst [[ime::block] getInsts] {
     }
 }
 global_route -end_incremental
+set unrouted 0
+foreach net [[ime::block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+puts "eco: $unrouted signal nets without wires go to the detailed router"
 detailed_route -output_drc $::env(IME_ECO_OUT).drc.rpt
 filler_placement $::env(FILL_CELLS)
 global_connect
