@@ -40,7 +40,12 @@ foreach inst [[ime::block] getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# Keep a site free on each side of a moved cell
+# Placed against an unchanged flip-flop, a new hold buffer left the router no access point on the flip-flop's
+# SI pin (DRT-1231) in the first round of this flow, after the pin's net had been opened for the buffer.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 foreach inst [[ime::block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
