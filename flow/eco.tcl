@@ -40,15 +40,43 @@ foreach inst [[ime::block] getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# Keep a site free on each side of a moved cell
-# Placed against an unchanged flip-flop, a new hold buffer left the router no access point on the flip-flop's
-# SI pin (DRT-1231) in the first round of this flow, after the pin's net had been opened for the buffer.
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst [[ime::block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
+    }
+}
+
+# Route in detail, and again where the router finds a pin without access point
+# The router can stop on DRT-1231 at a pin of a cell that the round left alone. The nets of that cell are then
+# routed again from the global routes, at most twice.
+proc ime::route_detail {report} {
+    for {set round 1} {$round <= 3} {incr round} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![llength $pins] || $round == 3} {
+            error "eco: detailed route round $round failed: $message"
+        }
+        global_route -start_incremental
+        foreach {line pin} $pins {
+            set inst [[ime::block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no cell for pin $pin"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+            puts "eco: detailed route round $round found no access point at $pin, routing its cell's nets again"
+        }
+        global_route -end_incremental
     }
 }
 
@@ -73,7 +101,12 @@ foreach net [[ime::block] getNets] {
     }
 }
 puts "eco: $unrouted signal nets without wires go to the detailed router"
-detailed_route -output_drc $::env(IME_ECO_OUT).drc.rpt
+ime::route_detail $::env(IME_ECO_OUT).drc.rpt
+
+# Swap SLVT cells with slack to LVT on the routed block
+# A Vt twin has the same outline and pins, so a swapped cell keeps its wires. With the swaps made ahead of the
+# detailed route, the router of this flow's first rounds stopped on DRT-1231 at an unchanged flip-flop.
+source [file join $::ime::flow eco_vt.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(IME_ECO_OUT)

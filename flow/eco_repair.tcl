@@ -186,22 +186,8 @@ repair_design -slew_margin 10 -cap_margin 10
 # hold keeps the flow's 15 ps, and the shift paths get the margin that setup.tcl gives with its reason.
 set ::ime::setup_margin 8.0
 
-# Swap SLVT cells with slack to LVT
-source [file join $::ime::flow eco_vt.tcl]
-
 # Repair setup
 repair_timing -setup -setup_margin $::ime::setup_margin -repair_tns 100
-
-# Count the swapped cells that setup repair took back to SLVT
-set back 0
-foreach name $::ime::vt_swapped {
-    set inst [[ime::block] findInst $name]
-    if {$inst ne "NULL" && [string match *_SL [[$inst getMaster] getName]]} {
-        incr back
-    }
-}
-puts "eco: setup repair took $back of [llength $::ime::vt_swapped] swapped cells back to SLVT"
-ime::report_vt "after setup repair"
 
 # Repair hold, functional paths first
 set shift_pins [get_pins -hierarchical */SI]

@@ -165,14 +165,6 @@ foreach inst [[ime::block] getInsts] {
 }
 puts "eco: [llength $candidates] SLVT cells to try, left out: [join [lmap {reason count} $left_out {format "%d %s" $count $reason}] ", "]"
 
-# Close the routing window for the swaps
-# Inside the window the global router marks every net of a cell whose master changes, and destroys its wires
-# when the window closes, though a twin's pins stay where they were. With the swaps inside, some 13,000
-# cells' nets went back to the detailed router, which stopped on DRT-1231 an hour later. So the edits so far
-# are routed globally first, and the window opens again after the swaps.
-global_route -end_incremental
-report_worst_slack -max
-
 # Swap from the most slack down
 # Batches shrink as the slack nears the margin, where swaps on one path add up. A batch undoes every cell on a
 # path that misses, so undone cells are tried again at the end, twenty at a time.
@@ -204,4 +196,3 @@ puts [format "eco: swapped %d SLVT cells to LVT (%d in the first pass, %d on ret
     [llength $::ime::vt_swapped] $first [expr {[llength $::ime::vt_swapped] - $first}] $undone_total \
     [expr {[clock seconds] - $start}]]
 ime::report_vt "after the swap"
-global_route -start_incremental
