@@ -18,14 +18,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Note the nets and cells before the edits
-# A cell is noted by its master's name without the Vt suffix. The kit's Vt twins differ only in the implant
-# layer, so a cell swapped to its twin in place keeps its pins, its place and its wires.
-proc ime::footprint {inst} {
-    return [regsub {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] {}]
-}
 set before {}
 foreach inst [[ime::block] getInsts] {
-    dict set before [$inst getName] [list [ime::footprint $inst] [$inst getLocation]]
+    dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
 
 # Open the routing for changes
@@ -36,7 +31,7 @@ global_route -start_incremental
 # Unchanged cells are locked around detailed placement, so that only new and resized cells move.
 source $::env(IME_ECO_EDITS)
 foreach inst [[ime::block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [ime::footprint $inst]} {
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq [$inst getMaster]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -83,7 +78,7 @@ proc ime::route_detail {report} {
 # Reroute the nets whose pins changed or moved
 foreach inst [[ime::block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [ime::footprint $inst] [$inst getLocation]]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -104,8 +99,9 @@ puts "eco: $unrouted signal nets without wires go to the detailed router"
 ime::route_detail $::env(IME_ECO_OUT).drc.rpt
 
 # Swap SLVT cells with slack to LVT on the routed block
-# A Vt twin has the same outline and pins, so a swapped cell keeps its wires. With the swaps made ahead of the
-# detailed route, the router of this flow's first rounds stopped on DRT-1231 at an unchanged flip-flop.
+# A Vt twin has the same outline and pins, so a swapped cell keeps its wires. With wires kept across every Vt
+# change of the round, the router stopped on DRT-1231 at an unchanged flip-flop, and the full route that the
+# retry then needed ended with 191 violations, so only these last swaps keep their wires.
 source [file join $::ime::flow eco_vt.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
