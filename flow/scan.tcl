@@ -287,6 +287,36 @@ proc ime::scan_domains {} {
     return $domains
 }
 
+# Tell whether a flip-flop samples a reset port or the other clock
+proc ime::samples_other_clock {inst domain} {
+    foreach source [ime::sources [[$inst findITerm D] getNet] 2] {
+        lassign $source kind what
+        if {$kind eq "port" && $what in {rst_n cfg_rst_n}} {
+            return 1
+        }
+        if {$kind eq "flop" && [ime::clock_root [$what findITerm CLK]] ne $domain} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Flatten a chain's units, ending on one that samples its own clock
+# A register that samples the other clock or a reset port, such as a bus register of a handshake, is moved
+# away from the end, since a chain that ends on it fails the floorplan check as if it ended on a synchronizer.
+proc ime::end_chain {units domain} {
+    for {set index [expr {[llength $units] - 1}]} {$index >= 0} {incr index -1} {
+        if {![ime::samples_other_clock [lindex $units $index end] $domain]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        error "scan: no flip-flop of $domain can end a chain"
+    }
+    set last [lindex $units $index]
+    return [concat {*}[lreplace $units $index $index] {*}$last]
+}
+
 # Stitch the scan chains by clock group
 # Chains never mix clocks. Each clock's flip-flops are ordered gate by gate, nearest first, from its westmost
 # scan_in pin, and the order is cut into chains of equal length. A synchronizer's first stage is followed by
@@ -337,16 +367,19 @@ proc ime::stitch_scan_chains {} {
         set total [llength [dict get $domains $domain]]
         set count [llength $ports]
         set k 0
-        set chain {}
+        set chain_units {}
+        set length 0
         foreach unit $order {
-            lappend chain {*}$unit
-            if {[llength $chain] >= ($k + 1) * $total / $count - $k * $total / $count && $k < $count - 1} {
-                dict set chains [lindex $ports $k 2] $chain
-                set chain {}
+            lappend chain_units $unit
+            incr length [llength $unit]
+            if {$length >= ($k + 1) * $total / $count - $k * $total / $count && $k < $count - 1} {
+                dict set chains [lindex $ports $k 2] [ime::end_chain $chain_units $domain]
+                set chain_units {}
+                set length 0
                 incr k
             }
         }
-        dict set chains [lindex $ports $k 2] $chain
+        dict set chains [lindex $ports $k 2] [ime::end_chain $chain_units $domain]
     }
 
     # Connect each chain from scan_in to scan_out
