@@ -477,7 +477,9 @@ at the westmost ``scan_in`` pin, and the order is cut into the domain's chains. 
 chain keeps its flip-flops and its two ends and is ordered again by gate and then by leaf buffer in the same way.
 A step from one group to the next is left to hold repair, with no lock-up latch, because both groups hang on the
 same tree and the next group starts beside the last one, so the step has the skew of any two leaves of the tree.
-A synchronizer's first stage is always followed by its own second stage, so no chain ends on a first stage.
+A synchronizer's first stage is always followed by its own second stage, and a register that samples the other
+clock or a reset port, such as a handshake's bus register, is moved away from the end of its chain, so no chain
+ends on either.
 
 
 Memories and address maps

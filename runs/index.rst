@@ -289,3 +289,43 @@ figure or the run did not reach it.
      - 0 judged markers
      - 12,619
      - :doc:`release`, :doc:`timing-and-ir`, :doc:`hold-buffers`
+   * - ``main`` (first run of 1.1, other folder)
+     - 64a4227, flow of b65b90a
+     - GDS, 0 router violations; its ECO round stopped in the slew split and on DRT-1231
+     - \-
+     - \-
+     - +5.3 (tree stage)
+     - 0
+     - 0
+     - \-
+     - :doc:`release-1.1`
+   * - ``main`` (release 1.1)
+     - 64a4227, flow of 9b76a89, clean clone and empty build folder
+     - GDS, 0 router violations, 1,253 hold buffers
+     - \-
+     - \-
+     - +5.3 (tree stage), +2.1 at FF (sign-off's extraction)
+     - 0
+     - 0
+     - 9,764 (standard cells)
+     - :doc:`release-1.1`
+   * - ``main_eco`` (release 1.1, rounds of a22a5a0 and 59ac77f)
+     - 64a4227, ECO of a22a5a0, then of 59ac77f
+     - stopped on DRT-1231; then, after a full second route, 191 router violations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 191
+     - \-
+     - :doc:`release-1.1`
+   * - ``main_eco`` (release 1.1, round of 1d7a757)
+     - 64a4227, ECO of 1d7a757
+     - stopped on DRT-1231, then stopped by hand in the second route
+     - \-
+     - \-
+     - +10.0 (ECO session, before the route)
+     - \-
+     - \-
+     - \-
+     - :doc:`release-1.1`

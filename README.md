@@ -19,19 +19,54 @@ The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The 
 a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
 (21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Release 1.0.** The plain `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder
-ended SIGNOFF PASS for run `main_eco`, with 28 checks passed and none failed in both modes at both corners
-(frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and every project script passed:
-scripts/xcheck.sh, scripts/scan_shift.sh, scripts/targets.sh, scripts/exceptions.sh, the clock gate bench and
+**Release 1.0** (commit 3b27063) is the signed-off release. The plain `make signoff SIGNOFF_ARGS=--record` in a
+clean clone with an empty build folder ended SIGNOFF PASS for run `main_eco`, with 28 checks passed and none
+failed in both modes at both corners, and every project script passed: scripts/xcheck.sh,
+scripts/scan_shift.sh, scripts/targets.sh (as it stood then), scripts/exceptions.sh, the clock gate bench and
 scripts/check_floorplan.tcl. `signoff run signoff/ime.toml --release` on the same run ended SIGNOFF PASS with
-29 checks and nothing open. runs/signoff.csv holds the figures, and no item is pending. The figures are those of
-commit 29d46ac, whose flow the run used (see What was run). Later commits change only documents and reports.
+29 checks and nothing open. runs/signoff.csv holds its figures.
+
+**Release 1.1 is not signed off.** It is to win back area and power with the function, the RTL and the targets
+unchanged: the scan chains follow the clock tree, shift paths get their own hold margins, and SLVT cells with
+setup slack become LVT in the ECO round. Its flow took run `main` to GDS with 0 router violations, 1,253 hold
+buffers and 9,764 um2 of standard cells, but the ECO round's detailed route stopped on DRT-1231 at one
+flip-flop's SI pin in every attempt, so no 1.1 layout reached sign-off. The run record "Release 1.1" gives what
+was measured, and What was run the attempts. The HEAD of the repository holds the 1.1 flow, and
+`make signoff` on it is expected to stop in the ECO round. The goals of release 1.1 (cell area at most 9,900
+um2, power at most 37.5 mW, at most 2,000 hold buffers) stand in signoff/ime.toml and scripts/targets.sh, and no
+1.1 layout has been measured against the first two.
+
+## Releases
+
+| Release | Commit | Setup at SS | Hold at FF | Power | Cell area | Hold buffers | Rebuild |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | `git checkout 3b27063`, then `make signoff` |
+| 1.1 | not released | run `main` before the ECO round: -0.1 ps | +2.1 ps | not measured | 9,764 um2 | 1,253 | no signed-off build yet |
+
+A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
+8 threads. Release 1.0's figures come from its run `main_eco`, with the hold buffers counted by the current
+scripts/targets.sh. The 1.1 figures are of run `main` before the ECO round: slack as the ECO round's session read
+it with sign-off's extraction at the flow's corners, area and hold buffers from scripts/targets.sh.
+
+### Recovery so far, 1.0 against 1.1 before the ECO round
+
+| Figure | Release 1.0 | Release 1.1 | Source |
+|---|---|---|---|
+| Hold buffers | 7,692 (6,413 named at the top level) | 1,253 (1,190 of them HB4xp67) | scripts/targets.sh |
+| Standard-cell area | 10,203 um2 | 9,764 um2 | signoff goals (1.0), scripts/targets.sh (1.1) |
+| Standard-cell leakage at TT | 0.208 mW, 0.167 mW of it in SLVT | not measured | scripts/leakage_by_vt.tcl |
+| Leakage with the macros | 1.239 mW | not measured | signoff power |
+| Workload power (estimate) | 38.04 mW | not measured | signoff power |
+| Setup slack at SS | +19.4 ps | -0.1 ps before the round repairs it | signoff slack (1.0), ECO session (1.1) |
+| Hold slack at FF | +6.1 ps | +2.1 ps before the round repairs it | signoff slack (1.0), ECO session (1.1) |
+| SLVT share | 18.2% | 19.8% before the swap, 1.9% in the ECO session after it | scripts/targets.sh, ECO log |
 
 ## Targets and results
 
-Every figure comes from the release run `main_eco` (commit 29d46ac, built by the plain `make signoff` in a
+Every figure comes from release 1.0's run `main_eco` (commit 29d46ac, built by the plain `make signoff` in a
 clean clone) and the sign-off command on it, except where another source is named. The run records "Release
-1.0" and "Release 1.0: timing and static drop by class" in runs/ describe it.
+1.0" and "Release 1.0: timing and static drop by class" in runs/ describe it. The goals of release 1.1 are
+listed with release 1.0's figures, which miss them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -55,7 +90,9 @@ clean clone) and the sign-off command on it, except where another source is name
 | Equivalence, crossings, constraints, exceptions | pass | pass | signoff |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | LVS and routing | clean | pass | signoff lvs, routing |
-| Power at the workload (estimate, 2.5 mW a macro) | recorded | 38.0 mW (21.1 mW in the macros), against 42.7 mW before the four units were gated | signoff power |
+| Power at the workload (estimate, 2.5 mW a macro) | at most 37.5 mW (goal of release 1.1) | 38.0 mW (21.1 mW in the macros), missed; 1.1 not measured | signoff power, goals |
+| Standard-cell area | at most 9,900 um2 (goal of release 1.1) | 10,203 um2, missed; 1.1 run `main` before the ECO round 9,764 um2 | signoff goals |
+| Hold buffers in the final netlist | at most 2,000 | 7,692, missed; 1.1 run `main` before the ECO round 1,253 | scripts/targets.sh |
 | Static IR drop (estimate, 2.5 mW a macro) | at most 3% per rail | 2.70% VSS, 1.79% VDD | signoff ir |
 | Scan shift through every chain | all chains | 8 of 8 chains pass | scripts/scan_shift.sh |
 | No unknown control output after reset | none | none | scripts/xcheck.sh |
@@ -83,8 +120,18 @@ The RTL was frozen at a067131. These changes followed:
 - The macro clock gates meet their window through the tree stage's choice of net and up to three BUFx4 delay
   buffers each, measured on placement parasitics. The window is judged again on the extraction by
   scripts/targets.sh.
-- Hold at FF has 6.1 ps of slack. The ECO round times with sign-off's SPEF of the run before it, so wires that it
-  reroutes are timed with their old parasitics, and its hold margin of 15 ps covers that.
+- Hold at FF has 6.1 ps of slack in release 1.0. The ECO round times with sign-off's SPEF of the run before it, so wires that
+  it reroutes are timed with their old parasitics. Its hold margin is 15 ps on functional paths and 10 ps on
+  shift paths, where release 1.0's round moved untouched scan inputs by up to 9.7 ps.
+- The tree stage's functional hold repair stops short of its 15 ps at some macro inputs (RSZ-0064), and its
+  shift pass brings them to 5 ps. The ECO round repairs them on the extracted wires.
+- In the ECO round the detailed router stopped on DRT-1231 at one flip-flop's SI pin while the round kept the
+  wires of cells that its repairs had moved to another Vt. The cause was not traced further. The round's retry
+  for DRT-1231 sends the whole block back through the detailed router, which once ended with 191 violations.
+- Some tree nets of `clk` are wire-bound at their far loads (up to 94 ps of slew at SS and 91 ps at FF at a leaf
+  buffer input in release 1.0). No limit covers those pins. A repeater step that fixed them was tried and left
+  out, because it cost register skew and macro window margin (run record "Clock tree: where the compute clock
+  spreads").
 - Four mutants survive. 23 (`u_ce_buf.fetch_previous` stuck at 0) changes only when the filter's reads get the
   serving macro, which the specification leaves free. 31 (`read_pointer[0]` stuck at 0 in the snapshot FIFO's
   wrap test) can never differ, since the pointer never reaches 5, though the proof did not finish. 92
@@ -138,26 +185,33 @@ and the two status gates are left out, since the status is sent continuously.
 
 ## What was run
 
-The release was built in a clean clone with an empty build folder, linked outside the clone, by
-`make signoff SIGNOFF_ARGS=--record` at commit 36fb9ec (8 threads). It synthesized RTL 64a4227 to 71,452
-cells and took run `main` to GDS with 0 router violations and no global-route overflow. Sign-off's extraction
-of `main` met the clock targets before any ECO (register skew 46.6 ps, macro clock pins 39.2 to 59.9 ps after
-the registers' mean). The ECO round and its sign-off then ran three times in the same clone and folder, since
-sign-off of the first two ECO runs failed:
+Release 1.0 was built in a clean clone with an empty build folder at commit 36fb9ec, and its ECO round and
+sign-off ran again at 17563a5 and 29d46ac by the stage stamps, until SIGNOFF PASS (run record "Release 1.0").
+`signoff run signoff/ime.toml --release` passed on the same run, `make handoff` wrote its views, and
+scripts/handoff_check.py and scripts/model_check.sh passed on them.
 
-| Commit | ECO round | Sign-off of `main_eco` |
+For release 1.1, `make signoff SIGNOFF_ARGS=--record` (8 threads) was started at commit 9b76a89 in a clean
+clone with an empty build folder. Synthesis gave 71,452 cells, as for release 1.0, and run `main` reached GDS
+with 0 router violations and no global-route overflow. The ECO round then ran four times, each fix committed and
+pulled into the clone before make started the round again by the stage stamps:
+
+| Commit | ECO round | Result |
 |---|---|---|
-| 36fb9ec | slew, setup and hold repair with 8 ps of hold margin | clock slew 72.1 ps at TT at `u_cdc/copy_req`, which the tree builder hung on a trunk 87 um from its driver |
-| 17563a5 | moves that register to a leaf 13 um away | hold at FF -0.14 ps at one macro input, after the trunk was rerouted |
-| 29d46ac | hold margin 15 ps | SIGNOFF PASS with 28 checks, and every project script passed |
+| 48bfc81 | Vt swap ahead of the detailed route | stopped by hand, since the same round on the first run had stopped on DRT-1231 at `u_accum/accumulator[1][5]$_DFFE_PP_/SI` |
+| a22a5a0 | a free site beside each moved cell | the same DRT-1231 |
+| 59ac77f | Vt swap after the detailed route, and a second route of that cell's nets | the same DRT-1231, then a full second route that ended with 191 violations |
+| 1d7a757 | every net of a cell whose master the round changes is routed again, as in release 1.0 | the same DRT-1231; stopped by hand in the second route, since the session had no time left for sign-off |
 
-The later commits change only flow/eco_repair.tcl among the flow's sources, so make redid only the ECO round
-and the sign-off each time, by the stage stamps. A second clean build from an empty folder at the final commit
-was not run. `signoff run signoff/ime.toml --release` ran on the same run, and it ended SIGNOFF PASS with 29 checks and nothing open, and `make handoff`
-wrote the views from it, and scripts/handoff_check.py (31 items) and scripts/model_check.sh (12 groups at each corner) passed on them. CI (`.ci/run`, empty HOME) passed on a fresh clone of e7c7fa2 in
-14 minutes.
+The earlier stops in the slew split (5e673f8, 75f4c7d, 4a60999) were found on a first run of the same flow in
+another folder. No release 1.1 layout was signed off, and `signoff run --release` and `make handoff` were not
+run for it. Commit fcfea6c then changed the chain order so that no chain ends on a handshake bus register,
+after scripts/check_floorplan.tcl failed the release run's chain 7 on `u_cdc/status_copy[31]`. The new stitch
+was checked by that script on the release run's database from before global placement's stitch, stitched
+again, and not through later stages.
 
-The run records "Release 1.0", "Release 1.0: timing and static drop by class", "Timing models against flat
-timing", "Clock tree: where the compute clock spreads", "Timing exceptions: what each one covers" and "Size by
-unit" in runs/ give the details. scripts/path_classes.tcl, scripts/ir_peaks.py, scripts/clock_spread.tcl and
-scripts/pin_spans.tcl are reports for those records and check nothing.
+The run records "Release 1.1", "Release 1.0: where the hold buffers go", "Release 1.0", "Release 1.0: timing and
+static drop by class", "Timing models against flat timing", "Clock tree: where the compute clock spreads",
+"Timing exceptions: what each one covers" and "Size by unit" in runs/ give the details.
+scripts/hold_buffers.tcl, scripts/hold_drift.tcl, scripts/leakage_by_vt.tcl, scripts/path_classes.tcl,
+scripts/ir_peaks.py, scripts/clock_spread.tcl and scripts/pin_spans.tcl are reports for those records and check
+nothing.
