@@ -41,7 +41,7 @@ um2, power at most 37.5 mW, at most 2,000 hold buffers) stand in signoff/ime.tom
 | Release | Commit | Setup at SS | Hold at FF | Power | Cell area | Hold buffers | Rebuild |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | `git checkout 3b27063`, then `make signoff` |
-| 1.1 | not released | run `main` before the ECO round: -0.1 ps | +2.1 ps | not measured | 9,764 um2 | 1,253 | no signed-off build yet |
+| 1.1 | not released | -0.1 ps before the ECO round | +2.1 ps before the ECO round | not measured | 9,764 um2 | 1,253 | no signed-off build yet |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
 8 threads. Release 1.0's figures come from its run `main_eco`, with the hold buffers counted by the current
@@ -207,7 +207,9 @@ another folder. No release 1.1 layout was signed off, and `signoff run --release
 run for it. Commit fcfea6c then changed the chain order so that no chain ends on a handshake bus register,
 after scripts/check_floorplan.tcl failed the release run's chain 7 on `u_cdc/status_copy[31]`. The new stitch
 was checked by that script on the release run's database from before global placement's stitch, stitched
-again, and not through later stages.
+again, and not through later stages. CI (`.ci/run` with an empty HOME) passed on a fresh clone of fcfea6c in about
+15 minutes, which runs the flow at HEAD through global placement and scripts/check_floorplan.tcl (84 passed,
+0 failed).
 
 The run records "Release 1.1", "Release 1.0: where the hold buffers go", "Release 1.0", "Release 1.0: timing and
 static drop by class", "Timing models against flat timing", "Clock tree: where the compute clock spreads",
