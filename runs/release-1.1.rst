@@ -117,6 +117,43 @@ logged::
 That round ended with router violations, so the leakage after the swap was not measured by sign-off or by
 scripts/leakage_by_vt.tcl.
 
+The swap was also measured on release 1.0's layout, in a separate clone, with the swap margin at 8 ps rather
+than 20: once inside release 1.0's ECO round and once applied to the routed ``main_eco`` with no new routing.
+Sign-off read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 ``main_eco``
+     - ECO round with the swap
+     - Swap on the routed ``main_eco``
+   * - Workload power
+     - 38.042 mW
+     - 37.637 mW
+     - 37.639 mW
+   * - Leakage, with the macros
+     - 1.239 mW
+     - 1.096 mW
+     - 1.096 mW
+   * - SLVT cells
+     - 13,928 (18.2%)
+     - 874 (1.1%)
+     - 882 (1.1%)
+   * - Setup at SS, func
+     - +19.4 ps
+     - +2.3 ps
+     - +8.3 ps
+   * - Hold at FF, func
+     - +6.1 ps
+     - +6.0 ps
+     - +5.9 ps
+
+The swap alone saves about 0.41 mW, short of the 0.54 mW the power goal needs from release 1.0. The eight
+macro views leak 1.03 mW, which sign-off counts on top of the 2.5 mW a macro, and no Vt choice reaches it. In
+the ECO round at 8 ps, the session read 8.3 ps where sign-off read 2.3 ps, which supports the 20 ps swap margin.
+These were not full sign-offs: gatesim, crossings, IR and the project's scripts were not run on them.
+
 Macro input hold
 ----------------
 
