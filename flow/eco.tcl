@@ -42,40 +42,8 @@ foreach inst [[ime::block] getInsts] {
     }
 }
 
-# Route in detail, and again where the router finds a pin without access point
-# The router can stop on DRT-1231 at a pin of a cell that the round left alone. The nets of that cell are then
-# routed again from the global routes, at most twice.
-proc ime::route_detail {report} {
-    for {set round 1} {$round <= 3} {incr round} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-        if {![llength $pins] || $round == 3} {
-            error "eco: detailed route round $round failed: $message"
-        }
-        global_route -start_incremental
-        foreach {line pin} $pins {
-            set inst [[ime::block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-                error "eco: no cell for pin $pin"
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-            }
-            puts "eco: detailed route round $round found no access point at $pin, routing its cell's nets again"
-        }
-        global_route -end_incremental
-    }
-}
-
-# Reroute the nets whose pins changed or moved
+# Close the global routing window
+# The nets whose pins changed or moved lose their wires first, so that the global router routes them again.
 foreach inst [[ime::block] getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]]} {
@@ -89,19 +57,24 @@ foreach inst [[ime::block] getInsts] {
     }
 }
 global_route -end_incremental
-set unrouted 0
+
+# Route every signal net in detail from the global routes
+# An incremental detailed route stopped on DRT-1231 at u_accum/accumulator[1][5]/SI, a pin that the round left
+# alone. The old wire of its net ends on the pin's M2 stub 2 nm across the edge of a routing window that holds
+# none of the pin's access points. A retry that routed the cell's nets again stood at 10,203 violations at 80%
+# of its first pass. A full route from the round's global routes starts from the router's own access points.
+set destroyed 0
 foreach net [[ime::block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
-        incr unrouted
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-puts "eco: $unrouted signal nets without wires go to the detailed router"
-ime::route_detail $::env(IME_ECO_OUT).drc.rpt
+puts "eco: routing all $destroyed signal nets again in detail"
+detailed_route -output_drc $::env(IME_ECO_OUT).drc.rpt
 
 # Swap SLVT cells with slack to LVT on the routed block
-# A Vt twin has the same outline and pins, so a swapped cell keeps its wires. With wires kept across every Vt
-# change of the round, the router stopped on DRT-1231 at an unchanged flip-flop, and the full route that the
-# retry then needed ended with 191 violations, so only these last swaps keep their wires.
+# A Vt twin has the same outline and pins, so a swapped cell keeps its wires and needs no route.
 source [file join $::ime::flow eco_vt.tcl]
 filler_placement $::env(FILL_CELLS)
 global_connect
