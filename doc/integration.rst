@@ -89,11 +89,11 @@ layout, with sign-off's extraction and the 5% derate, from scripts/targets.sh on
      - SS, late arrival (ps)
      - FF, late arrival (ps)
    * - ``clk``
-     - 319.8 to 360.6, mean 335.7 (macro pins 375.1 to 395.9)
-     - 178.4 to 218.5, mean 192.9 (macro pins 209.5 to 231.7)
+     - 320.2 to 357.5, mean 335.5 (macro pins 378.8 to 407.4)
+     - 181.4 to 212.7, mean 192.6 (macro pins 212.4 to 240.9)
    * - ``cfg_clk``
-     - 241.9 to 251.8, mean 245.8
-     - 132.1 to 143.2, mean 136.6
+     - 240.5 to 251.0, mean 245.1
+     - 132.2 to 143.2, mean 136.7
 
 The macro clock pins of ``clk`` arrive 30 to 80 ps after the registers' mean by design. Each reset is
 synchronized in its own domain by two flip-flops, and either domain can be reset alone. The
@@ -157,9 +157,9 @@ constant in each mode and have no budget.
 
 The Liberty models are measured with the drivers and loads above. A stronger driver on ``clk`` or ``cfg_clk`` gives
 a sharper clock edge than the models assume, and the block's outputs then switch earlier than the models show.
-With ``BUFx6f_ASAP7_75t_L`` on every input, the models read up to 11.2 ps more hold slack at the outputs than
-flat timing at SS and 4.2 ps at FF, and with 4 fF on every port as well, 17.2 and 9.7 ps. Keep that margin at
-the block's outputs, or time them flat.
+With ``BUFx6f_ASAP7_75t_L`` on every input, release 1.0's models read up to 11.2 ps more hold slack at the
+outputs than flat timing at SS and 4.2 ps at FF, and with 4 fF on every port as well, 17.2 and 9.7 ps. That
+probe was not repeated on release 1.1. Keep that margin at the block's outputs, or time them flat.
 
 
 Pins
@@ -319,17 +319,17 @@ of flip-flops returns its pattern inverted.
 Release and open items
 ======================
 
-These notes describe release 1.0, the run ``main_eco`` built by ``make signoff`` with the flow of commit
-29d46ac. It passed sign-off with nothing pending, and the hand-off views passed both of their checks. These
+These notes describe release 1.1, the run ``main_eco`` built by ``make signoff`` with the flow of commit
+1bdb02d. It passed sign-off with nothing pending, and the hand-off views passed both of their checks. These
 points remain for you to carry at the top:
 
 * The power and IR figures rest on the SRAM power assumption above, and paths through the macros on their
   typical-only views, so both are estimates.
-* The IR result holds only for the assumed bumps. The block's ``VSS`` drop peaks at 2.70% in its north-west
-  corner, 34 um from the nearest ``VSS`` feed point, so a ``VSS`` bump near that corner gives the most back.
+* The IR result holds only for the assumed bumps. The block's ``VSS`` drop peaks at 2.63% in its north-west
+  corner, 34.8 um from the nearest ``VSS`` feed point, so a ``VSS`` bump near that corner gives the most back.
 * The timing models are exact for the drivers and loads of the port budgets. With a stronger driver, keep the
   margin given under Port budgets at the block's outputs, or time them flat.
-* Hold inside the block has 6.1 ps at FF. Flat timing of the top with the block's netlist and SPEF adds the
+* Hold inside the block has 3.2 ps at FF. Flat timing of the top with the block's netlist and SPEF adds the
   top's own on-chip variation, which can take a few ps of that.
 
 

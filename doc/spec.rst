@@ -846,6 +846,9 @@ an endpoint's hold slack at FF between two stages, with no buffer added on it in
 * In the ECO round, scan inputs whose buffers the round left alone lost up to 9.7 ps between ``main`` and
   ``main_eco`` of release 1.0, none of them below the clock net that the round changed, so 10 ps covers that.
   The round is the last repair, so sign-off's hold slack is at or above zero where the drift stays within it.
+* Since release 1.1 the round routes every signal net again in detail. On release 1.1's run, endpoints under
+  30 ps that the round left unbuffered moved by up to 6.2 ps on scan inputs, 3.9 ps on D pins, 5.0 ps on SE
+  pins and 4.2 ps on macro inputs, inside both margins, and sign-off read 3.2 ps of hold at FF.
 
 Macro read and write
 --------------------

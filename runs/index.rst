@@ -299,7 +299,7 @@ figure or the run did not reach it.
      - 0
      - \-
      - :doc:`release-1.1`
-   * - ``main`` (release 1.1)
+   * - ``main`` (first release-1.1 run)
      - 64a4227, flow of 9b76a89, clean clone and empty build folder
      - GDS, 0 router violations, 1,253 hold buffers
      - \-
@@ -328,4 +328,34 @@ figure or the run did not reach it.
      - \-
      - \-
      - \-
+     - :doc:`release-1.1`
+   * - ECO database of the round of 1d7a757
+     - 64a4227, every wire routed again outside the flow, 6 threads
+     - detailed route, 0 router violations in 52 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`release-1.1`
+   * - ``main`` (release 1.1)
+     - 64a4227, flow of 0eb588b, clean clone and empty build folder
+     - GDS, 0 router violations, 1,379 hold buffers
+     - +25.7 (ECO session, sign-off's extraction)
+     - \-
+     - +5.0 (tree stage), -2.1 at FF (ECO session, sign-off's extraction)
+     - 0
+     - 0
+     - \-
+     - :doc:`release-1.1`
+   * - ``main_eco`` (release 1.1)
+     - 64a4227, ECO of 1bdb02d (every net routed again, SLVT to LVT)
+     - GDS, SIGNOFF PASS (28 checks, goals met), every project script, and ``--release`` SIGNOFF PASS (29 checks)
+     - +6.5 (sign-off)
+     - 0 (sign-off)
+     - +3.2 (sign-off)
+     - \-
+     - 0
+     - 9,792 (standard cells, sign-off)
      - :doc:`release-1.1`

@@ -2,10 +2,13 @@ Release 1.1: scan chains by clock, hold margins by class and an LVT recovery
 ============================================================================
 
 Release 1.1 is release 1.0's block with its function, RTL and targets unchanged, built again to win back the
-area and power that release 1.0 spent on hold buffers and SLVT leakage. It is not signed off, because the ECO
-round's detailed route stopped on DRT-1231 in every attempt (ECO round, below). The record "Release 1.0: where the hold
+area and power that release 1.0 spent on hold buffers and SLVT leakage. The record "Release 1.0: where the hold
 buffers go" found the cause. 5,843 of 7,692 hold buffers sat on scan shift steps, because the chains were
 stitched by location alone and the flow repaired every shift step to the functional hold margin.
+
+The release run ``main_eco`` was built by ``make signoff SIGNOFF_ARGS=--record`` at 8 threads in a clean clone
+with an empty build folder. It ended SIGNOFF PASS with 28 checks passed, the goals of 9,900 um2 and 37.5 mW
+met, and every project script passed (Results, below).
 
 Scan chains by clock
 --------------------
@@ -19,7 +22,8 @@ first stage (scripts/check_floorplan.tcl). The tree stage of run ``main`` logged
     scan: removed 4 buffers left without loads
 
 scripts/hold_buffers.tcl read the shift steps of the same run after the tree (placement parasitics) and after
-routing (sign-off's FF extraction, before the ECO round):
+routing (sign-off's FF extraction, before the ECO round). The figures are of the first release-1.1 run, started
+at commit 9b76a89. The release run, with the chain ends of commit fcfea6c, logged 3,197 and 905 steps.
 
 .. list-table:: Q-to-SI steps of run ``main`` at FF
    :header-rows: 1
@@ -67,7 +71,7 @@ extracted wires. RSZ-0032's count of inserted buffers wraps at 902, so the count
 
    * - Class
      - Release 1.0 ``main_eco``
-     - Release 1.1 ``main`` (before the ECO round)
+     - Release 1.1 ``main`` of the first run (before the ECO round)
    * - Flip-flop SI
      - 5,843
      - 20
@@ -114,8 +118,8 @@ logged::
     eco: swapped 12607 SLVT cells to LVT (12412 in the first pass, 195 on retry), 1004 kept SLVT for the margin, in 141 s
     eco: Vt after the swap: SLVT 1331 (1.9%), LVT 27981, RVT 41136, worst setup 8.04 ps
 
-That round ended with router violations, so the leakage after the swap was not measured by sign-off or by
-scripts/leakage_by_vt.tcl.
+That round ended with router violations. The release run's round swapped 12,606 cells, and its leakage is
+under Results.
 
 The swap was also measured on release 1.0's layout, in a separate clone, with the swap margin at 8 ps rather
 than 20: once inside release 1.0's ECO round and once applied to the routed ``main_eco`` with no new routing.
@@ -172,7 +176,7 @@ and a repeater step that was tried and left out of the flow.
 ECO round
 ---------
 
-The round needed four fixes on the way, each found by a stop in run ``main_eco`` of this release:
+The round needed five fixes on the way, each found by a stop in run ``main_eco`` of this release:
 
 .. list-table::
    :header-rows: 1
@@ -186,54 +190,147 @@ The round needed four fixes on the way, each found by a stop in run ``main_eco``
    * - ``domain error`` in the slew split
      - a slew net with one load cannot be split
      - leave it to repair_design (4a60999)
-   * - DRT-1231 at ``u_accum/accumulator[1][5]$_DFFE_PP_/SI``
-     - not found; the pin is on an unchanged LVT flip-flop. It stopped the router with the Vt swaps ahead of the
-       route (first run) and with a free site beside each moved cell (a22a5a0)
+   * - DRT-1231 at ``u_accum/accumulator[1][5]$_DFFE_PP_/SI`` with the Vt swaps ahead of the route, and with a
+       free site beside each moved cell (a22a5a0)
+     - see the last row
      - swap Vt after the route, and route that cell's nets again from new global routes (59ac77f)
    * - 191 router violations (71 shorts, 70 spacing, 50 end of line), most in ``u_re_in`` at the west edge
-     - the same DRT-1231, after which the retry sent the whole block through the detailed router, which did not
-       converge in 64 iterations
+     - the retry after DRT-1231 sent the whole block through the detailed router with the wires of the Vt-swapped
+       cells kept, and it did not converge in 64 iterations
      - route again every net of a cell whose master the round changes before the route, as release 1.0's round
-       did, where the earlier commits had kept the wires of cells that repair moved to another Vt (1d7a757)
+       did (1d7a757)
+   * - DRT-1231 at the same pin, with every changed cell's nets routed again
+     - The pin's net is untouched by the round. Its wire from run ``main`` ends on the SDFHx1 pin's M2 stub at
+       x = 111.720 um, which is the edge of a first-pass routing window, while the pin's access point lies at
+       x = 111.645 um in the window to the left. An incremental route counts the pin in the right-hand window,
+       finds no access point there and stops.
+     - destroy every signal wire after the round's incremental global route, and route the whole block in
+       detail from the global routes (1bdb02d)
+
+The pin's geometry was read from the round's database just before the detailed route (flow/eco.tcl stopped
+there by a copy of the script outside the repository). On that database the full route followed run ``main``'s
+own route pass by pass and ended with 0 violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after pass
+     - 1
+     - 2
+     - 3
+     - last
+   * - Run ``main``, detailed route
+     - 19,758
+     - 1,994
+     - 1,136
+     - 0
+   * - ECO database, every wire routed again (6 threads, 52 minutes)
+     - 19,413
+     - 1,887
+     - 1,161
+     - 0
 
 Results
 -------
 
-No release 1.1 layout reached sign-off. The figures of run ``main``, before the ECO round, against release 1.0's
-signed-off ``main_eco``:
+The release run started at commit 0eb588b in a clean clone with an empty build folder. Commit 1bdb02d, which
+changes only flow/eco.tcl, was pulled into the clone while run ``main`` was being routed, and the stage stamps
+started no earlier stage again. Run ``main`` reached GDS with 0 router violations, and its ECO round read::
+
+    worst slack max 25.66
+    worst slack min -2.10
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+    [INFO RSZ-0032] Inserted 91 hold buffers.
+    eco: routing all 69437 signal nets again in detail
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: swapped 12606 SLVT cells to LVT (12425 in the first pass, 181 on retry), 1034 kept SLVT for the margin, in 155 s
+    eco: Vt after the swap: SLVT 1358 (1.9%), LVT 27986, RVT 41247, worst setup 20.12 ps
+
+The full detailed route took 36 minutes. Sign-off of ``main_eco`` ended::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+scripts/xcheck.sh, scripts/scan_shift.sh (8 of 8 chains), scripts/targets.sh, scripts/exceptions.sh, the clock
+gate bench (26 of 26 gates closed) and scripts/check_floorplan.tcl (84 passed, 0 failed) passed on it. On the same
+run, ``signoff run signoff/ime.toml --release`` ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and ``make handoff`` passed scripts/handoff_check.py (0 failed) and scripts/model_check.sh (every port group
+within 0.05 ps of flat timing at SS and at FF).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 ``main_eco``
-     - Release 1.1 ``main``, before the ECO round
+     - Release 1.1 ``main_eco``
    * - Hold buffers (scripts/targets.sh)
      - 7,692
-     - 1,253
-   * - Standard-cell area
-     - 10,203 um2 (sign-off)
-     - 9,764 um2 (scripts/targets.sh)
+     - 1,486 (1,386 HB4xp67)
+   * - Standard-cell area (sign-off)
+     - 10,203 um2
+     - 9,792 um2
+   * - Standard-cell leakage at TT (scripts/leakage_by_vt.tcl)
+     - 0.208 mW, 0.167 mW of it in SLVT
+     - 0.069 mW, 0.014 mW of it in SLVT
+   * - Leakage with the macros (sign-off)
+     - 1.239 mW
+     - 1.100 mW
+   * - Workload power (sign-off estimate)
+     - 38.04 mW
+     - 37.15 mW
+   * - Internal, switching power (sign-off)
+     - 11.09 mW, 5.71 mW
+     - 10.52 mW, 5.53 mW
+   * - Setup slack at SS, func (sign-off)
+     - +19.4 ps
+     - +6.5 ps
+   * - Hold slack at FF and SS, func (sign-off)
+     - +6.1 ps, +19.9 ps
+     - +3.2 ps, +24.9 ps
    * - SLVT share (scripts/targets.sh)
      - 18.2%
-     - 19.8%
-   * - Worst setup and hold slack
-     - +19.4 ps at SS, +6.1 ps at FF (sign-off)
-     - -0.1 ps and +2.1 ps, read by the ECO round's session with sign-off's extraction at the flow's corners
-   * - Router violations
-     - 0
-     - 0
+     - 1.9%
+   * - Register skew of ``clk`` at SS (scripts/targets.sh)
+     - 40.8 ps
+     - 37.3 ps
+   * - Macro clock pins after the registers' mean (scripts/targets.sh)
+     - 39.4 to 60.2 ps, 20.8 ps apart
+     - 43.3 to 71.8 ps, 28.6 ps apart
+   * - Static drop, VSS and VDD (sign-off)
+     - 2.70%, 1.79%
+     - 2.63%, 1.77%
+   * - Wire length (sign-off)
+     - 364,046 um
+     - 339,691 um
+
+Power fell by 0.89 mW. Leakage gave 0.14 mW, and the rest is internal and switching power of the logic, which
+lost about 6,200 hold buffers that switched with the flip-flops driving them. The clock network stayed at
+4.96 mW and the macros at 21.06 mW.
+
+The hold buffers of ``main_eco`` by the end of each string (scripts/hold_buffers.tcl at FF with sign-off's
+extraction): 114 on scan inputs, 301 on flip-flop D pins, 62 on the scan enable's string, 1 on a clock gate
+enable, 274 on macro inputs and 734 on logic only. Of the 8,753 Q-to-SI steps, 111 are buffered, one buffer
+each. scripts/hold_drift.tcl read the drift from run ``main`` to ``main_eco``, with every wire routed again, on
+the endpoints under 30 ps without a buffer added by the round: scan inputs -6.2 ps at worst (-2.3 ps on one
+leaf), D pins -3.9 ps, SE pins -5.0 ps, macro inputs -4.2 ps. That stays inside the round's margins.
+
+Setup at SS fell from 19.4 to 6.5 ps. The round's session read 20.12 ps after the swap, with the parasitics of
+run ``main``, and sign-off read 6.5 ps on the new wires, so the drift from the session to sign-off was 13.6 ps,
+more than the 12 ps that the swap margin allows for. The worst path and its cells were not traced further.
 
 Not done or unchecked
 ---------------------
 
-* Release 1.1 is not signed off, and ``signoff run --release`` and ``make handoff`` were not run for it. The
-  goals of cell area (9,900 um2) and power (37.5 mW) in signoff/ime.toml were not measured on a 1.1 layout.
-* The cause of DRT-1231 at ``u_accum/accumulator[1][5]$_DFFE_PP_/SI`` was not found. It appeared with and
-  without the Vt swaps ahead of the route, with a free site beside moved cells, and with every changed cell's
-  nets routed again. Its retry sends the whole block back through the detailed router, which once ended with
-  191 violations after 64 iterations.
-* The release run was started at commit 9b76a89, and the ECO round's fixes came after its start. Commit fcfea6c
-  changed the chain order after the run, so the flow at HEAD has not been run past global placement.
+* The release run was not started from the release commit itself. It started at 0eb588b, and 1bdb02d was
+  pulled in before the ECO round, as described under Results. No second clean run was made at the release commit.
+* The setup drift from the ECO session to sign-off (13.6 ps) is above the 12 ps that the swap margin allows
+  for. Sign-off still reads +6.5 ps, but the path was not traced.
+* The cause of DRT-1231 was read off one pin. Other pins of the same kind were not counted, and the full route
+  costs about 20 minutes more than an incremental one.
+* The macro clock pins spread over 28.6 ps against the 30 ps limit, 7.8 ps more than in release 1.0.
 * The tree stage's functional hold repair ended short of its margin (RSZ-0064).
 * The repeater for wire-bound tree nets is not in the flow.

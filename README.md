@@ -11,62 +11,56 @@ is in doc/spec.rst and doc/interface.rst.
 
 ![Signal routing of run main_eco on M2 to M7](doc/images/routing.png)
 
-Both pictures are drawn by `make pictures RUN=main_eco` (scripts/picture.py) from the final database of the
-release run `main_eco`. The placement shows each macro outlined and named, the standard cells colored by unit and the pins
+Both pictures are drawn by `make pictures RUN=main_eco` (scripts/picture.py) from the final database of
+release 1.1's run `main_eco`. The placement shows each macro outlined and named, the standard cells colored by unit and the pins
 by edge, and the routing shows the signal wires by layer.
 
 The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The RTL was frozen at commit
 a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
 (21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Release 1.0** (commit 3b27063) is the signed-off release. The plain `make signoff SIGNOFF_ARGS=--record` in a
-clean clone with an empty build folder ended SIGNOFF PASS for run `main_eco`, with 28 checks passed and none
-failed in both modes at both corners, and every project script passed: scripts/xcheck.sh,
-scripts/scan_shift.sh, scripts/targets.sh (as it stood then), scripts/exceptions.sh, the clock gate bench and
-scripts/check_floorplan.tcl. `signoff run signoff/ime.toml --release` on the same run ended SIGNOFF PASS with
-29 checks and nothing open. runs/signoff.csv holds its figures.
+**Release 1.1** is the signed-off release. Its run `main_eco` was built by the plain
+`make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder, with the flow of commit
+1bdb02d, and ended SIGNOFF PASS with 28 checks passed and none failed in both modes at both corners, the goals
+of 9,900 um2 of cell area and 37.5 mW of power met. Every project script passed: scripts/xcheck.sh,
+scripts/scan_shift.sh, scripts/targets.sh, scripts/exceptions.sh, the clock gate bench and
+scripts/check_floorplan.tcl. `signoff run signoff/ime.toml --release` on the same run ended SIGNOFF PASS with 29 checks and nothing open, and
+`make handoff` passed both of its checks. runs/signoff.csv holds its figures. Release 1.1 keeps the function,
+the RTL and the targets of release 1.0, and wins back area and power: the scan chains follow the clock tree,
+shift paths get their own hold margins, and SLVT cells with setup slack become LVT in the ECO round (run record
+"Release 1.1").
 
-**Release 1.1 is not signed off.** It is to win back area and power with the function, the RTL and the targets
-unchanged: the scan chains follow the clock tree, shift paths get their own hold margins, and SLVT cells with
-setup slack become LVT in the ECO round. Its flow took run `main` to GDS with 0 router violations, 1,253 hold
-buffers and 9,764 um2 of standard cells, but the ECO round's detailed route stopped on DRT-1231 at one
-flip-flop's SI pin in every attempt, so no 1.1 layout reached sign-off. The run record "Release 1.1" gives what
-was measured, and What was run the attempts. The HEAD of the repository holds the 1.1 flow, and
-`make signoff` on it is expected to stop in the ECO round. The goals of release 1.1 (cell area at most 9,900
-um2, power at most 37.5 mW, at most 2,000 hold buffers) stand in signoff/ime.toml and scripts/targets.sh, and no
-1.1 layout has been measured against the first two.
+**Release 1.0** (commit 3b27063) was signed off the same way, with the flow of commit 29d46ac.
 
 ## Releases
 
-| Release | Commit | Setup at SS | Hold at FF | Power | Cell area | Hold buffers | Rebuild |
-|---|---|---|---|---|---|---|---|
-| 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | `git checkout 3b27063`, then `make signoff` |
-| 1.1 | not released | -0.1 ps before the ECO round | +2.1 ps before the ECO round | not measured | 9,764 um2 | 1,253 | no signed-off build yet |
+| Release | Commit | Setup at SS | Hold at FF | Power | Cell area | Hold buffers | SLVT | Rebuild |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | 18.2% | `git checkout 3b27063`, then `make signoff` |
+| 1.1 | flow 1bdb02d | +6.5 ps | +3.2 ps | 37.15 mW | 9,792 um2 | 1,486 | 1.9% | `git checkout 1bdb02d`, then `make signoff` |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
-8 threads. Release 1.0's figures come from its run `main_eco`, with the hold buffers counted by the current
-scripts/targets.sh. The 1.1 figures are of run `main` before the ECO round: slack as the ECO round's session read
-it with sign-off's extraction at the flow's corners, area and hold buffers from scripts/targets.sh.
+8 threads. Both rows come from sign-off of each release's run `main_eco`, with the hold buffers and the SLVT
+share from scripts/targets.sh.
 
-### Recovery so far, 1.0 against 1.1 before the ECO round
+### Recovery, 1.0 against 1.1
 
 | Figure | Release 1.0 | Release 1.1 | Source |
 |---|---|---|---|
-| Hold buffers | 7,692 (6,413 named at the top level) | 1,253 (1,190 of them HB4xp67) | scripts/targets.sh |
-| Standard-cell area | 10,203 um2 | 9,764 um2 | signoff goals (1.0), scripts/targets.sh (1.1) |
-| Standard-cell leakage at TT | 0.208 mW, 0.167 mW of it in SLVT | not measured | scripts/leakage_by_vt.tcl |
-| Leakage with the macros | 1.239 mW | not measured | signoff power |
-| Workload power (estimate) | 38.04 mW | not measured | signoff power |
-| Setup slack at SS | +19.4 ps | -0.1 ps before the round repairs it | signoff slack (1.0), ECO session (1.1) |
-| Hold slack at FF | +6.1 ps | +2.1 ps before the round repairs it | signoff slack (1.0), ECO session (1.1) |
-| SLVT share | 18.2% | 19.8% before the swap, 1.9% in the ECO session after it | scripts/targets.sh, ECO log |
+| Hold buffers | 7,692 (6,413 named at the top level) | 1,486 (1,386 of them HB4xp67) | scripts/targets.sh |
+| Standard-cell area | 10,203 um2 | 9,792 um2 | signoff goals |
+| Standard-cell leakage at TT | 0.208 mW, 0.167 mW of it in SLVT | 0.069 mW, 0.014 mW of it in SLVT | scripts/leakage_by_vt.tcl |
+| Leakage with the macros | 1.239 mW | 1.100 mW | signoff power |
+| Workload power (estimate) | 38.04 mW | 37.15 mW | signoff power |
+| Setup slack at SS | +19.4 ps | +6.5 ps | signoff slack |
+| Hold slack at FF | +6.1 ps | +3.2 ps | signoff slack |
+| SLVT share | 18.2% | 1.9% | scripts/targets.sh |
 
 ## Targets and results
 
-Every figure comes from release 1.0's run `main_eco` (commit 29d46ac, built by the plain `make signoff` in a
-clean clone) and the sign-off command on it, except where another source is named. The run records "Release
-1.0" and "Release 1.0: timing and static drop by class" in runs/ describe it. The goals of release 1.1 are
-listed with release 1.0's figures, which miss them.
+Every figure comes from release 1.1's run `main_eco` (flow of commit 1bdb02d, built by the plain `make signoff`
+in a clean clone) and the sign-off command on it, except where another source is named. The run record
+"Release 1.1" in runs/ describes it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -76,29 +70,29 @@ listed with release 1.0's figures, which miss them.
 | Unit clock gates closed when idle | all | 26 of 26 gates closed in the idle stretch of 11 runs | `make gates` |
 | Line and branch coverage | 90% | 99.29% of lines, 98.07% of branches | signoff coverage |
 | Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 (survivors listed below) | signoff mutants |
-| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +19.4 ps | signoff slack |
-| Hold at SS, TT and FF | slack at least 0 | +6.1 ps at FF (+19.9 ps at SS, +13.5 ps at TT) | signoff slack |
+| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +6.5 ps | signoff slack |
+| Hold at SS, TT and FF | slack at least 0 | +3.2 ps at FF (+24.9 ps at SS, +11.8 ps at TT) | signoff slack |
 | Slew, capacitance | Liberty limits | no pin over | signoff electrical |
-| Clock slew | at most 60 ps at TT | 39.0 ps | signoff clocks |
-| `clk` register skew at SS | at most 50 ps | 40.8 ps (319.8 to 360.6 ps) | scripts/targets.sh |
-| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 39.4 to 60.2 ps, 20.8 ps apart | scripts/targets.sh |
+| Clock slew | at most 60 ps at TT | 22.6 ps | signoff clocks |
+| `clk` register skew at SS | at most 50 ps | 37.3 ps (320.2 to 357.5 ps) | scripts/targets.sh |
+| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 43.3 to 71.8 ps, 28.6 ps apart | scripts/targets.sh |
 | Cells | at most 100,000 | 71,444 at synthesis | signoff size |
 | Die | at most 21,947 um2 | 21,947 um2 (181.44 x 120.96 um) | signoff goals |
-| SLVT share | at most 35% | 18.2% | scripts/targets.sh |
+| SLVT share | at most 35% | 1.9% | scripts/targets.sh |
 | Starting utilization | 56% | 56.1% | scripts/targets.sh |
 | Gate-level simulation, synthesized and final netlist | all runs | 24 of 24 | signoff gatesim |
 | Equivalence, crossings, constraints, exceptions | pass | pass | signoff |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | LVS and routing | clean | pass | signoff lvs, routing |
-| Power at the workload (estimate, 2.5 mW a macro) | at most 37.5 mW (goal of release 1.1) | 38.0 mW (21.1 mW in the macros), missed; 1.1 not measured | signoff power, goals |
-| Standard-cell area | at most 9,900 um2 (goal of release 1.1) | 10,203 um2, missed; 1.1 run `main` before the ECO round 9,764 um2 | signoff goals |
-| Hold buffers in the final netlist | at most 2,000 | 7,692, missed; 1.1 run `main` before the ECO round 1,253 | scripts/targets.sh |
-| Static IR drop (estimate, 2.5 mW a macro) | at most 3% per rail | 2.70% VSS, 1.79% VDD | signoff ir |
+| Power at the workload (estimate, 2.5 mW a macro) | at most 37.5 mW (goal of release 1.1) | 37.15 mW (21.06 mW in the macros) | signoff power, goals |
+| Standard-cell area | at most 9,900 um2 (goal of release 1.1) | 9,792 um2 | signoff goals |
+| Hold buffers in the final netlist | at most 2,000 | 1,486 | scripts/targets.sh |
+| Static IR drop (estimate, 2.5 mW a macro) | at most 3% per rail | 2.63% VSS, 1.77% VDD | signoff ir |
 | Scan shift through every chain | all chains | 8 of 8 chains pass | scripts/scan_shift.sh |
 | No unknown control output after reset | none | none | scripts/xcheck.sh |
 | Timing exceptions cover only what they name | all | 6 of 6 in each mode | scripts/exceptions.sh |
 | Floorplan and scan targets | all | 84 passed, 0 failed | scripts/check_floorplan.tcl |
-| Hand-off models against flat timing | within 5 ps | 12 port groups at SS and at FF, within 0.1 ps | scripts/model_check.sh |
+| Hand-off models against flat timing | within 5 ps | 12 port groups at SS and at FF, within 0.05 ps | scripts/model_check.sh |
 
 Throughput, coverage and mutants are independent of the layout.
 
@@ -113,21 +107,26 @@ The RTL was frozen at a067131. These changes followed:
 
 ## Known weaknesses
 
-- The register skew of `clk` meets its 50 ps with 9.2 ps to spare. Most registers now sit behind unit
+- The register skew of `clk` meets its 50 ps with 12.7 ps to spare. Most registers now sit behind unit
   gates, so only 584 stay on the ungated tree, which is sparse. Its synchronizers in `u_cdc` and
   `u_reset_sync` arrive last and set the skew. The tree builder also hung one of them (`u_cdc/copy_req`) on a
   trunk 87 um from its driver, which the ECO round moves to a leaf.
 - The macro clock gates meet their window through the tree stage's choice of net and up to three BUFx4 delay
   buffers each, measured on placement parasitics. The window is judged again on the extraction by
-  scripts/targets.sh.
-- Hold at FF has 6.1 ps of slack in release 1.0. The ECO round times with sign-off's SPEF of the run before it, so wires that
-  it reroutes are timed with their old parasitics. Its hold margin is 15 ps on functional paths and 10 ps on
-  shift paths, where release 1.0's round moved untouched scan inputs by up to 9.7 ps.
+  scripts/targets.sh. In release 1.1 the macro clock pins spread over 28.6 ps against the limit of 30 ps.
+- Hold at FF has 3.2 ps of slack in release 1.1. The ECO round times with sign-off's SPEF of the run before it,
+  and then routes every net again, so all wires differ from the ones it timed. Its hold margin is 15 ps on
+  functional paths and 10 ps on shift paths. In release 1.1 the round moved endpoints that it left unbuffered by
+  up to 6.2 ps (scan inputs), 3.9 ps (D pins) and 4.2 ps (macro inputs).
+- Setup at SS has 6.5 ps of slack in release 1.1. The ECO round's Vt swap keeps 20 ps in its own session, and
+  sign-off read 13.6 ps less on the new wires, more than the 12 ps that the swap margin allows for. The path was
+  not traced.
 - The tree stage's functional hold repair stops short of its 15 ps at some macro inputs (RSZ-0064), and its
   shift pass brings them to 5 ps. The ECO round repairs them on the extracted wires.
-- In the ECO round the detailed router stopped on DRT-1231 at one flip-flop's SI pin while the round kept the
-  wires of cells that its repairs had moved to another Vt. The cause was not traced further. The round's retry
-  for DRT-1231 sends the whole block back through the detailed router, which once ended with 191 violations.
+- The ECO round routes every signal net again in detail, about 20 minutes more than an incremental route. An
+  incremental route stopped on DRT-1231 where a wire of run `main` ends on a flip-flop's M2 pin stub across the
+  edge of a routing window from the pin's access point (run record "Release 1.1"). Other pins of that kind
+  were not counted.
 - Some tree nets of `clk` are wire-bound at their far loads (up to 94 ps of slew at SS and 91 ps at FF at a leaf
   buffer input in release 1.0). No limit covers those pins. A repeater step that fixed them was tried and left
   out, because it cost register skew and macro window margin (run record "Clock tree: where the compute clock
@@ -185,31 +184,33 @@ and the two status gates are left out, since the status is sent continuously.
 
 ## What was run
 
+Release 1.1 was built in a clean clone with an empty build folder. `make eco_spef RUN=main` started there at
+commit 0eb588b. While run `main` was routed, commit 1bdb02d, which changes only flow/eco.tcl, was pulled into
+the clone, and `make signoff SIGNOFF_ARGS=--record` then ran the ECO round, the sign-off and every project
+script, and started no earlier stage again by the stage stamps. The clone ran at 8 threads throughout.
+`signoff run signoff/ime.toml --release` ran on the same run, and `make handoff` wrote its views, and
+scripts/handoff_check.py (0 failed) and scripts/model_check.sh (12 port groups at SS and at FF, every model
+within 0.05 ps of flat timing) passed on them.
+
 Release 1.0 was built in a clean clone with an empty build folder at commit 36fb9ec, and its ECO round and
 sign-off ran again at 17563a5 and 29d46ac by the stage stamps, until SIGNOFF PASS (run record "Release 1.0").
-`signoff run signoff/ime.toml --release` passed on the same run, `make handoff` wrote its views, and
-scripts/handoff_check.py and scripts/model_check.sh passed on them.
 
-For release 1.1, `make signoff SIGNOFF_ARGS=--record` (8 threads) was started at commit 9b76a89 in a clean
-clone with an empty build folder. Synthesis gave 71,452 cells, as for release 1.0, and run `main` reached GDS
-with 0 router violations and no global-route overflow. The ECO round then ran four times, each fix committed and
-pulled into the clone before make started the round again by the stage stamps:
+The first release-1.1 run, at commit 9b76a89, reached GDS with 0 router violations, but its ECO round stopped
+four times:
 
 | Commit | ECO round | Result |
 |---|---|---|
 | 48bfc81 | Vt swap ahead of the detailed route | stopped by hand, since the same round on the first run had stopped on DRT-1231 at `u_accum/accumulator[1][5]$_DFFE_PP_/SI` |
 | a22a5a0 | a free site beside each moved cell | the same DRT-1231 |
 | 59ac77f | Vt swap after the detailed route, and a second route of that cell's nets | the same DRT-1231, then a full second route that ended with 191 violations |
-| 1d7a757 | every net of a cell whose master the round changes is routed again, as in release 1.0 | the same DRT-1231; stopped by hand in the second route, since the session had no time left for sign-off |
+| 1d7a757 | every net of a cell whose master the round changes is routed again, as in release 1.0 | the same DRT-1231 |
 
-The earlier stops in the slew split (5e673f8, 75f4c7d, 4a60999) were found on a first run of the same flow in
-another folder. No release 1.1 layout was signed off, and `signoff run --release` and `make handoff` were not
-run for it. Commit fcfea6c then changed the chain order so that no chain ends on a handshake bus register,
-after scripts/check_floorplan.tcl failed the release run's chain 7 on `u_cdc/status_copy[31]`. The new stitch
-was checked by that script on the release run's database from before global placement's stitch, stitched
-again, and not through later stages. CI (`.ci/run` with an empty HOME) passed on a fresh clone of fcfea6c in about
-15 minutes, which runs the flow at HEAD through global placement and scripts/check_floorplan.tcl (84 passed,
-0 failed).
+The round of 1d7a757 was then run again outside the flow on that run's database, stopped just before the
+detailed route, to read the pin and the wire. The full route of commit 1bdb02d on that database ended with 0
+violations. The earlier stops in the slew split (5e673f8, 75f4c7d, 4a60999) were found on a first run of the
+same flow in another folder. Commit fcfea6c changed the chain order so that no chain ends on a handshake bus
+register, after scripts/check_floorplan.tcl failed the first run's chain 7 on `u_cdc/status_copy[31]`. In
+the release run that script passed with 84 items.
 
 The run records "Release 1.1", "Release 1.0: where the hold buffers go", "Release 1.0", "Release 1.0: timing and
 static drop by class", "Timing models against flat timing", "Clock tree: where the compute clock spreads",
