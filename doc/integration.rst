@@ -319,9 +319,9 @@ of flip-flops returns its pattern inverted.
 Release and open items
 ======================
 
-These notes describe release 1.1, the run ``main_eco`` built by ``make signoff`` with the flow of commit
-1bdb02d. It passed sign-off with nothing pending, and the hand-off views passed both of their checks. These
-points remain for you to carry at the top:
+These notes describe release 1.1 (commit 545a26f), the run ``main_eco`` built by ``make signoff`` with the flow
+of commit 1bdb02d. It passed sign-off with nothing pending, and the hand-off views passed both of their checks.
+These points remain for you to carry at the top:
 
 * The power and IR figures rest on the SRAM power assumption above, and paths through the macros on their
   typical-only views, so both are estimates.

@@ -19,7 +19,7 @@ The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The 
 a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
 (21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Release 1.1** is the signed-off release. Its run `main_eco` was built by the plain
+**Release 1.1** (commit 545a26f) is the signed-off release. Its run `main_eco` was built by the plain
 `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder, with the flow of commit
 1bdb02d, and ended SIGNOFF PASS with 28 checks passed and none failed in both modes at both corners, the goals
 of 9,900 um2 of cell area and 37.5 mW of power met. Every project script passed: scripts/xcheck.sh,
@@ -37,7 +37,7 @@ shift paths get their own hold margins, and SLVT cells with setup slack become L
 | Release | Commit | Setup at SS | Hold at FF | Power | Cell area | Hold buffers | SLVT | Rebuild |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | 18.2% | `git checkout 3b27063`, then `make signoff` |
-| 1.1 | flow 1bdb02d | +6.5 ps | +3.2 ps | 37.15 mW | 9,792 um2 | 1,486 | 1.9% | `git checkout 1bdb02d`, then `make signoff` |
+| 1.1 | 545a26f (flow 1bdb02d) | +6.5 ps | +3.2 ps | 37.15 mW | 9,792 um2 | 1,486 | 1.9% | `git checkout 545a26f`, then `make signoff` |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
 8 threads. Both rows come from sign-off of each release's run `main_eco`, with the hold buffers and the SLVT
