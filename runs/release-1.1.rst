@@ -320,7 +320,10 @@ leaf), D pins -3.9 ps, SE pins -5.0 ps, macro inputs -4.2 ps. That stays inside 
 
 Setup at SS fell from 19.4 to 6.5 ps. The round's session read 20.12 ps after the swap, with the parasitics of
 run ``main``, and sign-off read 6.5 ps on the new wires, so the drift from the session to sign-off was 13.6 ps,
-more than the 12 ps that the swap margin allows for. The worst path and its cells were not traced further.
+more than the 12 ps that the swap margin allows for. Sign-off's worst path at SS starts at
+``u_re_in/lane_type``, fans out through two BUFx6f repeaters (19 and 61 loads) and ends at
+``g_lane[0].u_residual/out_e[12]``, with 11 of its 20 cells LVT and 6 SLVT. Which swaps or rerouted wires took
+the 13.6 ps was not traced.
 
 Not done or unchecked
 ---------------------
@@ -328,7 +331,7 @@ Not done or unchecked
 * The release run was not started from the release commit itself. It started at 0eb588b, and 1bdb02d was
   pulled in before the ECO round, as described under Results. No second clean run was made at the release commit.
 * The setup drift from the ECO session to sign-off (13.6 ps) is above the 12 ps that the swap margin allows
-  for. Sign-off still reads +6.5 ps, but the path was not traced.
+  for. Sign-off still reads +6.5 ps. Its worst path was read, but not what moved it.
 * The cause of DRT-1231 was read off one pin. Other pins of the same kind were not counted, and the full route
   costs about 20 minutes more than an incremental one.
 * The macro clock pins spread over 28.6 ps against the 30 ps limit, 7.8 ps more than in release 1.0.
