@@ -322,8 +322,28 @@ Setup at SS fell from 19.4 to 6.5 ps. The round's session read 20.12 ps after th
 run ``main``, and sign-off read 6.5 ps on the new wires, so the drift from the session to sign-off was 13.6 ps,
 more than the 12 ps that the swap margin allows for. Sign-off's worst path at SS starts at
 ``u_re_in/lane_type``, fans out through two BUFx6f repeaters (19 and 61 loads) and ends at
-``g_lane[0].u_residual/out_e[12]``, with 11 of its 20 cells LVT and 6 SLVT. Which swaps or rerouted wires took
-the 13.6 ps was not traced.
+``g_lane[0].u_residual/out_e[12]``, with 11 of its 20 cells LVT and 6 SLVT. An STA session on the final database at SS
+(flow/views.tcl's setup, outside the flow) read the path once with sign-off's parasitics of ``main_eco`` and
+once with those of run ``main``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Path slack
+     - Wire delay, ``place6431/Y`` to ``_5056_/A``
+     - Slew at ``_5056_/A``
+   * - Sign-off's extraction of ``main_eco``
+     - 6.5 ps
+     - 22.1 ps
+     - 100.9 ps
+   * - Sign-off's extraction of ``main``
+     - 21.2 ps
+     - 3.6 ps
+     - 77.1 ps
+
+The full route put ``_5056_`` at the far end of the repeater's 61-load net. The Vt swaps are the same in both
+rows, so the wires took the slack. The round does not repair setup after its route.
 
 Not done or unchecked
 ---------------------
@@ -331,7 +351,8 @@ Not done or unchecked
 * The release run was not started from the release commit itself. It started at 0eb588b, and 1bdb02d was
   pulled in before the ECO round, as described under Results. No second clean run was made at the release commit.
 * The setup drift from the ECO session to sign-off (13.6 ps) is above the 12 ps that the swap margin allows
-  for. Sign-off still reads +6.5 ps. Its worst path was read, but not what moved it.
+  for. Sign-off still reads +6.5 ps. The full route lengthened one wire of a 61-load net on the worst path, and
+  the round does not repair setup after the route.
 * The cause of DRT-1231 was read off one pin. Other pins of the same kind were not counted, and the full route
   costs about 20 minutes more than an incremental one.
 * The macro clock pins spread over 28.6 ps against the 30 ps limit, 7.8 ps more than in release 1.0.

@@ -121,7 +121,10 @@ The RTL was frozen at a067131. These changes followed:
 - Setup at SS has 6.5 ps of slack in release 1.1. The ECO round's Vt swap keeps 20 ps in its own session, and
   sign-off read 13.6 ps less on the new wires, more than the 12 ps that the swap margin allows for. Sign-off's
   worst path runs from `u_re_in/lane_type` through a repeater with 61 loads into
-  `g_lane[0].u_residual/out_e[12]`. Which swaps or wires took the 13.6 ps was not traced.
+  `g_lane[0].u_residual/out_e[12]`. The round's full route put one of those loads at the far end of the net,
+  and its wire delay rose from 3.6 to 22.1 ps at SS. The same final netlist with run `main`'s parasitics reads
+  21.2 ps on the path, so the wires took the slack, not the Vt swap. The round does not repair setup after its
+  route.
 - The tree stage's functional hold repair stops short of its 15 ps at some macro inputs (RSZ-0064), and its
   shift pass brings them to 5 ps. The ECO round repairs them on the extracted wires.
 - The ECO round routes every signal net again in detail, about 20 minutes more than an incremental route. An
