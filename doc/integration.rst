@@ -157,9 +157,9 @@ constant in each mode and have no budget.
 
 The Liberty models are measured with the drivers and loads above. A stronger driver on ``clk`` or ``cfg_clk`` gives
 a sharper clock edge than the models assume, and the block's outputs then switch earlier than the models show.
-With ``BUFx6f_ASAP7_75t_L`` on every input, release 1.0's models read up to 11.2 ps more hold slack at the
-outputs than flat timing at SS and 4.2 ps at FF, and with 4 fF on every port as well, 17.2 and 9.7 ps. That
-probe was not repeated on release 1.1. Keep that margin at the block's outputs, or time them flat.
+With ``BUFx6f_ASAP7_75t_L`` on every input, the models read up to 10.6 ps more hold slack at the outputs than
+flat timing at SS and 4.0 ps at FF, and with 4 fF on every port as well, 16.4 and 9.3 ps. Keep that margin at
+the block's outputs, or time them flat.
 
 
 Pins

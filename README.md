@@ -144,8 +144,8 @@ The RTL was frozen at a067131. These changes followed:
   2.5 mW per macro, so every power and IR figure is an estimate. The VSS rail has 42 feed points against 54 on
   VDD under the assumed bumps, and its drop peaks in the north-west corner, far from any VSS bump.
 - The hand-off models are measured with the drivers and loads of the port budgets. With a stronger driver on
-  every input, they read up to 11.2 ps more output hold slack than flat timing at SS (run record "Timing
-  models against flat timing"). No parent design has timed the block from them.
+  every input, they read up to 10.6 ps more output hold slack than flat timing at SS in release 1.1 (11.2 ps
+  in release 1.0, run record "Timing models against flat timing"). No parent design has timed the block from them.
 - The SS and FF SPEF hand-off views are the same extraction, since the platform has one set of extraction
   rules.
 - Until commit 91bd1a2 the clock scripts read sign-off's SPEF with its divider set, which left every tree net
