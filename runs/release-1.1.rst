@@ -350,8 +350,9 @@ Hand-off models under other drivers
 
 The probe of the record "Timing models against flat timing", section Other drivers and loads, ran again on
 release 1.1's views: scripts/model_check.sh on copies of the hand-off folder whose ``ime_func.sdc`` had
-``BUFx6f_ASAP7_75t_L`` in place of ``BUFx2_ASAP7_75t_L`` on every input, and in the second copy also 4 fF in
-place of 10 fF on every port. As intended, the check failed on both copies, at the output hold:
+4 fF in place of 10 fF on the 76 outputs, ``BUFx6f_ASAP7_75t_L`` in place of ``BUFx2_ASAP7_75t_L`` on every
+input, or both with 4 fF on every port. The check passed on the first copy and failed on the other two at the
+output hold, as on release 1.0:
 
 .. list-table:: Largest output hold difference, model less flat timing
    :header-rows: 1
@@ -361,6 +362,11 @@ place of 10 fF on every port. As intended, the check failed on both copies, at t
      - SS, release 1.1
      - FF, release 1.0
      - FF, release 1.1
+   * - Outputs loaded with 4 fF
+     - +2.5 ps
+     - +2.3 ps
+     - +4.1 ps
+     - +3.8 ps
    * - ``BUFx6f_ASAP7_75t_L`` on every input
      - +11.2 ps
      - +10.6 ps
@@ -385,6 +391,5 @@ Not done or unchecked
 * The cause of DRT-1231 was read off one pin. Other pins of the same kind were not counted, and the full route
   costs about 20 minutes more than an incremental one.
 * The macro clock pins spread over 28.6 ps against the 30 ps limit, 7.8 ps more than in release 1.0.
-* The models were not tried with outputs loaded with 4 fF alone, the first row of release 1.0's probe.
 * The tree stage's functional hold repair ended short of its margin (RSZ-0064).
 * The repeater for wire-bound tree nets is not in the flow.
