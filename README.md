@@ -21,11 +21,11 @@ a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.
 
 **Release 1.1** (commit 545a26f) is the signed-off release. Its run `main_eco` was built by the plain
 `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder, with the flow of commit
-1bdb02d, and ended SIGNOFF PASS with 28 checks passed and none failed in both modes at both corners, the goals
-of 9,900 um2 of cell area and 37.5 mW of power met. Every project script passed: scripts/xcheck.sh,
-scripts/scan_shift.sh, scripts/targets.sh, scripts/exceptions.sh, the clock gate bench and
-scripts/check_floorplan.tcl. `signoff run signoff/ime.toml --release` on the same run ended SIGNOFF PASS with 29 checks and nothing open, and
-`make handoff` passed both of its checks. runs/signoff.csv holds its figures. Release 1.1 keeps the function,
+1bdb02d (the clone started at 0eb588b, see What was run), and ended SIGNOFF PASS with 28 checks passed and none
+failed in both modes at both corners, the goals of 9,900 um2 of cell area and 37.5 mW of power met. Every
+project script passed: scripts/xcheck.sh, scripts/scan_shift.sh, scripts/targets.sh, scripts/exceptions.sh,
+the clock gate bench and scripts/check_floorplan.tcl. `signoff run signoff/ime.toml --release` on the same run
+ended SIGNOFF PASS with 29 checks and nothing open, and `make handoff` passed both of its checks. runs/signoff.csv holds its figures. Release 1.1 keeps the function,
 the RTL and the targets of release 1.0, and wins back area and power: the scan chains follow the clock tree,
 shift paths get their own hold margins, and SLVT cells with setup slack become LVT in the ECO round (run record
 "Release 1.1").
