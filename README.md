@@ -196,6 +196,14 @@ script, and started no earlier stage again by the stage stamps. The clone ran at
 scripts/handoff_check.py (0 failed) and scripts/model_check.sh (12 port groups at SS and at FF, every model
 within 0.05 ps of flat timing) passed on them.
 
+A second clean clone at the release commit 545a26f, with an empty build folder, then ran the plain
+`make signoff` at 8 threads. Its databases equalled the release run's byte for byte at every stage read:
+3_place.odb, 4_cts.odb, 5_1_grt.odb, 5_route.odb, 6_final.odb, 6_final.v and 6_final.def of run `main`, and
+5_route.odb, 6_final.odb, 6_final.v and 6_final.def of `main_eco`. Its ECO round logged the same violation
+counts pass by pass and the same Vt swap. The GDS files of `main` have the same size and differ in 1,446 bytes,
+of which the first are the library header's time stamp, and the rest were not examined. That run's sign-off
+had not finished when this was written.
+
 Release 1.0 was built in a clean clone with an empty build folder at commit 36fb9ec, and its ECO round and
 sign-off ran again at 17563a5 and 29d46ac by the stage stamps, until SIGNOFF PASS (run record "Release 1.0").
 
