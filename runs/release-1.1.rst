@@ -386,8 +386,9 @@ Not done or unchecked
 * The release run was not started from the release commit itself. It started at 0eb588b, and 1bdb02d was
   pulled in before the ECO round, as described under Results. A second clean clone at 545a26f ran the plain
   ``make signoff``, and its databases of ``main`` and ``main_eco`` equalled the release run's byte for byte
-  (placement, tree, global route, detailed route, final database, netlist and DEF). Its sign-off had not
-  finished when this record was written, so no verdict of that run is recorded.
+  (placement, tree, global route, detailed route, final database, netlist and DEF). Its sign-off ended
+  SIGNOFF PASS with 29 checks (the record check passed against runs/signoff.csv) and scripts/xcheck.sh passed.
+  Its other project scripts were still running when this record was written.
 * The setup drift from the ECO session to sign-off (13.6 ps) is above the 12 ps that the swap margin allows
   for. Sign-off still reads +6.5 ps. The full route lengthened one wire of a 61-load net on the worst path, and
   the round does not repair setup after the route.

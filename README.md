@@ -202,7 +202,8 @@ A second clean clone at the release commit 545a26f, with an empty build folder, 
 5_route.odb, 6_final.odb, 6_final.v and 6_final.def of `main_eco`. Its ECO round logged the same violation
 counts pass by pass and the same Vt swap. The GDS files of `main` have the same size and differ in 1,446 bytes,
 of which the first are the library header's time stamp, and the rest were not examined. That run's sign-off
-had not finished when this was written.
+ended SIGNOFF PASS with 29 checks, its figures within the record's bounds of runs/signoff.csv, and
+scripts/xcheck.sh passed. Its other project scripts were still running when this was written.
 
 Release 1.0 was built in a clean clone with an empty build folder at commit 36fb9ec, and its ECO round and
 sign-off ran again at 17563a5 and 29d46ac by the stage stamps, until SIGNOFF PASS (run record "Release 1.0").
