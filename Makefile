@@ -190,7 +190,8 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ECO_SPEF)/slow.spef $(STAMP
 
 # Sign-off from a clean checkout
 # make signoff builds the run to GDS, extracts it with sign-off's rules, runs the ECO round on it, and signs off
-# the ECO run with the project's scripts. Every stage runs at SIGNOFF_CORES threads whatever NUM_CORES says,
+# the ECO run with the project's scripts, which is release 1.1. It then applies ECO 1 to that database and
+# signs off the result with its own configuration, which is release 1.2. Every stage runs at SIGNOFF_CORES threads whatever NUM_CORES says,
 # because the placer, the tree builder and the router give the same result again only at the same count.
 # make final is another name for it.
 SIGNOFF_CORES := 8
@@ -199,6 +200,8 @@ SIGNOFF_CORES := 8
 signoff final:
 	$(MAKE) eco RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) signoff-run RUN=$(RUN)_eco NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco1 RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) signoff-eco1 RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
 
 # Sign-off of one run as it stands
 # The project's own scripts run after the command whatever it found, and the recipe fails if any of them
@@ -248,3 +251,91 @@ ci: $(VIEWS)
 
 clean:
 	rm -rf $(WORK)
+
+# ECO 1: a count of clamped accumulator adds
+# Release 1.1's sources stay as they are, so that make builds its database. The patches in eco/ apply to a copy
+# of the sources under build/eco1/src, which has its own synthesis with the frozen flow's settings. Sign-off
+# reads the copy through build/eco1/design.json, whose paths count from the project's root. The copy's tests
+# folder is a link to the project's, where the patched bench finds its cases.
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
+ECO1_STAMPS := $(ECO1)/stamps
+SOURCES_eco1_src := $(ECO1_PATCHES) eco/design.py $(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv tb/*.sh tb/models/*) \
+	design.json $(SDC) $(wildcard flow/*.mk flow/*.tcl)
+
+$(ECO1_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SOURCES_$*); echo 'settings: $(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: sources of $* changed"; fi
+
+.PHONY: eco1-src
+eco1-src: $(ECO1)/design.json
+
+$(ECO1)/design.json: $(ECO1_STAMPS)/eco1_src.sha
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl model tb constraints flow design.json $(ECO1_SRC)/
+	ln -s $(CURDIR)/tests $(ECO1_SRC)/tests
+	for patch in $(ECO1_PATCHES); do echo "eco1: applying $$patch"; patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	$${PYTHON_EXE:-python3} eco/design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $@
+
+# Synthesis of the patched copy
+ECO1_SYNTH_WORK := $(CURDIR)/build/flow/eco1_synth
+ECO1_SYNTH := $(ECO1_SYNTH_WORK)/results/asap7/ime/base/1_2_yosys.v
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH): $(ECO1)/design.json
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO1_SRC)/flow/config.mk \
+		WORK_HOME=$(ECO1_SYNTH_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' do-yosys-canonicalize do-yosys
+
+# ECO 1 on release 1.1's final database
+# The stage reads the final database of the ECO round, run $(RUN)_eco, with sign-off's SPEF of it, finds the
+# accumulate loop's saturation selects in its netlist, and writes the changed layout as run $(RUN)_eco1, which
+# it then finishes to GDS. Sign-off reads that run through signoff/ime_eco1.toml.
+ECO1_RUN := $(RUN)_eco1
+ECO1_WORK := $(CURDIR)/build/flow/$(ECO1_RUN)
+ECO1_RESULTS := $(ECO1_WORK)/results/asap7/ime/base
+ECO1_SPEF := build/checks/parasitics_$(ECO_RUN)
+ORFS_ECO1 = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO1_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+SOURCES_eco1 := eco/eco1.tcl eco/eco1_logic.tcl eco/clamp_nets.py $(LIBRARY)
+
+# Sign-off's SPEF of release 1.1's final database
+$(ECO1_SPEF)/slow.spef: $(ECO_RESULTS)/6_final.gds $(VIEWS)
+	signoff run signoff/ime.toml -D run=$(ECO_RUN) -j $(NUM_CORES) --only parasitics --out $(ECO1_SPEF)
+	cp $(ECO1_SPEF)/parasitics/FF.spef $(ECO1_SPEF)/fast.spef
+	cp $(ECO1_SPEF)/parasitics/SS.spef $(ECO1_SPEF)/slow.spef
+
+.PHONY: eco1
+eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH)
+
+$(ECO1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO1_SPEF)/slow.spef $(ECO1_STAMPS)/eco1.sha
+	rm -rf $(ECO1_WORK)
+	mkdir -p $(ECO1_RESULTS) $(ECO1_WORK)/logs/asap7/ime/base $(ECO1_WORK)/reports/asap7/ime/base
+	$${PYTHON_EXE:-python3} eco/clamp_nets.py $(ECO_RESULTS)/6_final.v --output $(ECO1_RESULTS)/clamp_nets.tcl
+	cp $(ECO_RESULTS)/1_synth.sdc $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/2_floorplan.odb $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/
+	IME_ECO1_ODB=$(ECO_RESULTS)/6_final.odb IME_ECO1_CLAMP=$(ECO1_RESULTS)/clamp_nets.tcl \
+		IME_ECO1_SPEF_DIR=$(abspath $(ECO1_SPEF)) IME_ECO1_OUT_DIR=$(ECO1_RESULTS) \
+		$(ORFS_ECO1) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1
+	$(ORFS_ECO1) do-finish
+	$(ORFS_ECO1) do-gds
+
+# Sign-off of ECO 1 as it stands
+# As for release 1.1, the project's scripts run after the command whatever it found. The floorplan check reads
+# the ECO's final database, whose chains hold the new flip-flops, and the clock gate bench runs in the
+# patched copy.
+.PHONY: signoff-eco1
+signoff-eco1: $(ECO1)/design.json $(VIEWS)
+	status=0; \
+	signoff run signoff/ime_eco1.toml -D run=$(ECO1_RUN) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	scripts/xcheck.sh $(ECO1_RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift.sh $(ECO1_RESULTS)/6_final.v || status=1; \
+	scripts/targets.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/2_floorplan.odb build/signoff/ime_eco1/parasitics/SS.spef || status=1; \
+	scripts/exceptions.sh $(ECO1_RESULTS)/6_final.odb || status=1; \
+	(cd $(ECO1_SRC) && IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh) || status=1; \
+	IME_PLACED_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	eco/count_hold.sh || status=1; \
+	exit $$status
