@@ -237,7 +237,7 @@ proc eco1::split_repeater {driver pin} {
     set name [eco1::name [lindex [split [$driver getName] /] 0] repeater]
     set copy [odb::dbInst_create [ime::block] [$driver getMaster] $name]
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    set output [odb::dbNet_create [ime::block] $name]
+    set output [odb::dbNet_create [ime::block] ${name}_y]
     [$copy findITerm Y] connect $output
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED

@@ -41,7 +41,8 @@ proc eco1::name {unit what} {
 }
 
 # Add a logic cell with its inputs on nets
-# Its output Y drives a new net of the cell's name, which is returned.
+# Its output Y drives a new net, named after the cell with _y, which is returned. A net may not take the
+# cell's own name, since the netlist would then declare one name twice.
 proc eco1::cell {master unit what pins} {
     variable added
     set lib_master [[ord::get_db] findMaster $master]
@@ -56,7 +57,7 @@ proc eco1::cell {master unit what pins} {
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net
     }
-    set output [odb::dbNet_create [ime::block] $name]
+    set output [odb::dbNet_create [ime::block] ${name}_y]
     [$inst findITerm Y] connect $output
     lappend added $inst
     return $output
@@ -226,7 +227,7 @@ proc eco1::copy_cone {template others target map} {
         set lib_master [$inst getMaster]
         set copy_name [eco1::name $unit copy]
         set copy [odb::dbInst_create [ime::block] $lib_master $copy_name]
-        [$copy findITerm Y] connect [odb::dbNet_create [ime::block] $copy_name]
+        [$copy findITerm Y] connect [odb::dbNet_create [ime::block] ${copy_name}_y]
         lappend eco1::added $copy
         dict set copies $name $copy
     }

@@ -8,6 +8,7 @@ design = "build/eco1/design.json"
 # synthesis of the patched copy.
 [vars]
 run = "main_eco1"
+start = "main_eco"
 
 [files]
 synth = "build/flow/eco1_synth/results/asap7/ime/base/1_2_yosys.v"
@@ -139,7 +140,7 @@ reason = "synthesis moves lane 0's phase select from ahead of the stage-1 j regi
 # connects the new flip-flops to clock leaves. Those flip-flops are sinks that the clock tree of the start did
 # not have, so they are listed.
 [frozen]
-start = "build/flow/main_eco/results/asap7/ime/base/6_final.odb"
+start = "build/flow/$start/results/asap7/ime/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 except = ["u_accum/clamp_seen*", "u_accum/clamp_count*", "u_cdc/status_hold[58]*", "u_cdc/status_hold[59]*", "u_cdc/status_hold[6*", "u_cdc/status_hold[7*", "u_cdc/status_copy[58]*", "u_cdc/status_copy[59]*", "u_cdc/status_copy[6*", "u_cdc/status_copy[7*"]
