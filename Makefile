@@ -245,6 +245,7 @@ check-targets: $(VIEWS)
 ci: $(VIEWS)
 	signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) gates
+	$(MAKE) ci-eco1
 	$(MAKE) global_place
 	$(MAKE) early
 	$(MAKE) check
@@ -339,3 +340,11 @@ signoff-eco1: $(ECO1)/design.json $(VIEWS)
 	IME_PLACED_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	eco/count_hold.sh || status=1; \
 	exit $$status
+
+# ECO 1's checks for continuous integration
+# The patched copy's bench, mutants and clock gate bench, and the count's hold at 0xFFFF.
+.PHONY: ci-eco1
+ci-eco1: $(ECO1)/design.json $(VIEWS)
+	signoff run signoff/ime_eco1.toml --only lock,design,bench,mutants -j 8
+	cd $(ECO1_SRC) && IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh
+	eco/count_hold.sh
