@@ -109,12 +109,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # Hand-off views for the modem top
-# They are written from the final database of the run's ECO round, the run that make signoff signs off, as
-# it stands, so that an edit elsewhere does not start the flow again. The released run main_eco writes to
-# build/handoff, any other to a folder of its own.
+# They are written from the final database of the run's ECO 1, the run that make signoff signs off last, as it
+# stands, so that an edit elsewhere does not start the flow again. RUN=main_eco names release 1.1's database
+# instead. The released run main_eco1 writes to build/handoff, any other to a folder of its own.
 .PHONY: handoff
-HANDOFF_RUN := $(if $(filter %_eco,$(RUN)),$(RUN),$(RUN)_eco)
-HANDOFF ?= build/$(if $(filter main_eco,$(HANDOFF_RUN)),handoff,handoff_$(HANDOFF_RUN))
+HANDOFF_RUN := $(if $(filter %_eco %_eco1,$(RUN)),$(RUN),$(RUN)_eco1)
+HANDOFF ?= build/$(if $(filter main_eco1,$(HANDOFF_RUN)),handoff,handoff_$(HANDOFF_RUN))
 FINAL := $(CURDIR)/build/flow/$(HANDOFF_RUN)/results/asap7/ime/base/6_final
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ime,.gds .lef .v _ss.lib _ff.lib _ss_min.lib _ff_min.lib _ss.spef _ff.spef _func.sdc _power.txt)
 VIEW_SESSION = IME_FINAL=$(FINAL) IME_HANDOFF=$(abspath $(HANDOFF)) FLOW_HOME=$(FLOW_HOME) \
@@ -128,11 +128,11 @@ handoff: $(HANDOFF_VIEWS) $(VIEWS)
 	exit $$status
 
 $(FINAL).odb:
-	@echo "handoff: no final database $@, run make signoff RUN=$(patsubst %_eco,%,$(HANDOFF_RUN)) first"; exit 1
+	@echo "handoff: no final database $@, run make signoff RUN=$(patsubst %_eco,%,$(patsubst %_eco1,%,$(HANDOFF_RUN))) first"; exit 1
 
 # Refuse a layout older than the database, which an edit of 6_final.odb after make gds leaves behind
 $(HANDOFF)/ime.gds: $(FINAL).odb
-	@test $(FINAL).gds -nt $(FINAL).odb || { echo "handoff: $(FINAL).gds is older than its database, run make eco RUN=$(patsubst %_eco,%,$(HANDOFF_RUN))"; exit 1; }
+	@test $(FINAL).gds -nt $(FINAL).odb || { echo "handoff: $(FINAL).gds is older than its database, run make signoff RUN=$(patsubst %_eco,%,$(patsubst %_eco1,%,$(HANDOFF_RUN)))"; exit 1; }
 	@mkdir -p $(@D)
 	cp $(FINAL).gds $@
 	@echo "handoff: wrote $@"

@@ -164,3 +164,167 @@ The reviews also checked the filter-state and estimate address maps, the report 
 revisit rule at one issue per 8 cycles, the 36-bit sums on 16 full-scale REs, the accumulate loop, the outline
 with its macro band, the edge pin counts, the port budgets, the macro read and write paths, the filter loop in
 five cycles and the eight scan chains, and found them sound.
+
+
+Review of ECO 1
+===============
+
+ECO 1 adds a count of clamped accumulator adds in ERRORS[31:16] to release 1.1, as a patch and a script on the
+routed database (the Khulna-IME specification, section ECO 1 under Sizes and margins). The plan of the change
+was reviewed in one pass before the work. The pass was given the requirements, the interface specification and
+the specification of release 1.1, the plan of the change, and the sign-off command's help on its frozen and
+equivalence checks. It worked cases through by reading and ran nothing. It gave five serious findings and five
+minor ones, E1 to E10, and ECO 1 carries every fix. Each finding stays open until the run that covers it
+passes. The statuses below rest on the patched copy's bench, coverage and mutants, eco/count_hold.sh, and the
+``equiv``, ``structure``, ``crossings`` and ``frozen`` checks on the changed database before routing. A finding
+whose run needs the routed layout stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 26 18 14
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - serious
+     - A beat clamps in its add and the input then goes idle. Nothing else holds the gate of ``ime_accum``
+       open, so the edge that adds the flag into the count never comes, and ERRORS[31:16] stays one short until the unit
+       next runs. A flag added to the enable in the RTL alone also fails equivalence if the ECO leaves the
+       gate's enable cone as it was.
+     - ``clamp_seen`` joins the gate enable of ``ime_accum``, as the specification's Clock gating gives it, and
+       the ECO rebuilds the enable cone of every clock gate that the patch changes.
+     - Bench run ``review`` (case S7: a clamped beat, 100 idle cycles, then an ERRORS read), and ``equiv`` in
+       the sign-off of signoff/ime_eco1.toml
+     - closed. The bench passes, and ``equiv`` passed 6 of 6 before routing.
+   * - E2
+     - serious
+     - An ECO that copies the fan-in cone of the new flag copies the four operand selects and 37-bit adds of
+       the accumulate loop. That is a second loop in free sites, which loads every accumulator output and the
+       34-load ``sum_operand`` nets, against the 108 um2 left under the cell area goal.
+     - The ECO takes the clamp from eight existing nets, an upper-bound and a lower-bound clamp net of each
+       element (four of them complemented), which eco/clamp_nets.py finds by simulating release 1.1's final
+       netlist. It adds one OR4 of the four true nets, one AND4 of the four complemented ones and one OA21
+       that combines them with the beat's write condition, and then the flag, the count, the wider status
+       word, the read terms of ERRORS[31:16] and the changed gate enable. Equivalence against the synthesis of
+       the patched copy proves the result.
+     - ``frozen`` and ``equiv`` in the sign-off of signoff/ime_eco1.toml, its ``cells_added`` goal, and the
+       accumulate loop's slack before and after in the run record of release 1.2
+     - open. ``frozen`` and ``equiv`` passed before routing. The goal and the loop's slack wait for the routed
+       run.
+   * - E3
+     - serious
+     - The plan repaired setup and hold after the route and then wrote the GDS, so the repair's new buffers had
+       no wires, which are opens in routing and LVS. Routing the whole block again is what left the setup of
+       release 1.1 to the router, and an incremental route of changed SI pins is where DRT-1231 stopped an
+       earlier ECO round.
+     - Repair with buffers and sizes before the route, at the round's margins, and route the changed nets with
+       a full route as the fallback. After the route make only changes that keep their wires (Vt swaps), or a
+       repair followed by an incremental route of the nets that it changed and a new extraction. Record the
+       drift.
+     - Routing and LVS in the sign-off of signoff/ime_eco1.toml, and the drift from the ECO's session to
+       sign-off in the run record of release 1.2
+     - open until the routed run's routing, LVS and drift
+   * - E4
+     - serious
+     - The bench already has twelve runs, the most that the sign-off command accepts, and a bench outside it
+       does not count at a release. New runs for the count fail the design check. The runs must also stay
+       under 40 s together.
+     - The count's cases go into existing runs of the patched copy (``saturation``, ``reset_compute``,
+       ``reset_config``, ``reset_both`` and ``review``).
+     - ``signoff run signoff/ime_eco1.toml --only design,bench``
+     - closed. All twelve runs pass.
+   * - E5
+     - serious
+     - The saturation run of release 1.1 compares the whole ERRORS word with its locked expected status, which
+       is 0 in bits 31:16, so the patched RTL, which returns the count there, fails it.
+     - The expected status of the patched copy comes from the patched model. Records stay bit-exact, and only
+       ERRORS[31:16] differs from release 1.1.
+     - Bench run ``saturation`` of the patched copy
+     - closed
+   * - E6
+     - minor
+     - The 33 new compute flip-flops in two gate groups make one chain about 17 longer, against the
+       specification's balance within one flip-flop.
+     - The specification states the spread that ECO 1 allows, and why (Scan).
+     - scripts/check_floorplan.tcl on the ECO database, which reports each chain's length
+     - open until the chain check of the routed run
+   * - E7
+     - minor
+     - The 16 new configuration-domain copy bits sample a ``clk`` register. At the end of a chain they break the
+       rule that no chain ends on a register that samples the other clock.
+     - They are stitched inside chain 7, never at its end.
+     - scripts/check_floorplan.tcl and the crossings check on the ECO database
+     - open. ``crossings`` passed before routing, and the chain check waits for the routed run.
+   * - E8
+     - minor
+     - ``cells_added`` counts repair buffers too, and the ECO round of release 1.1 alone added 107 hold buffers,
+       so a bound taken from the patch's synthesized cells alone fails.
+     - The bound counts the patch's cells and the expected repair, and the specification states both (ECO 1
+       under Sizes and margins).
+     - The ``cells_added`` goal of signoff/ime_eco1.toml
+     - open. The goal is 351 (244 patch cells and 107 repair buffers), and the count waits for the routed
+       run.
+   * - E9
+     - minor
+     - The count reaches 0xFFFF only after at least 131,000 cycles, about 51 workload runs, far past the bench's
+       40 s once the gate-level and mutant repeats are counted.
+     - The hold at 0xFFFF is shown by a short unit run of the project's own, and the sign-off bench checks exact
+       small counts. A counter mutant that only the full count kills is listed as a survivor with that run.
+     - eco/count_hold.sh, which must also fail once on a counter that wraps
+     - closed. The run passes, and it fails with eco/count_wrap.patch applied.
+   * - E10
+     - minor
+     - For a beat that does not wait, ERRORS[15:0] counts at the 1st ``clk`` edge after the port takes it and
+       ERRORS[31:16] at the 9th, after the beat's add and the flag at the 8th (one lane), so the two fields of
+       one status copy can describe different beats.
+     - The interface specification says so (Register port) and gives the edges (Clamped adds).
+     - The bench's ERRORS reads after the 20-cycle wait
+     - closed
+
+The change's own cases are listed below with the outcome that the interface specification gives and the run that
+covers each. The count's cases are part of existing runs of the patched copy (E4), and those runs take their
+expected status from the patched model (E5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 38 24
+
+   * - Case
+     - Outcome
+     - Covered by
+   * - A clamp in the cycle of a set's close. The end-of-burst beat's add clamps, and its own set and every
+       other open set start to close at the same edge.
+     - The beat counts once, and the set's snapshot carries the clamped values
+     - Bench run ``saturation``
+   * - Clamps at both limits in one beat, and clamps of several or all four values of one set in one beat
+     - The beat counts once
+     - Bench run ``saturation``
+   * - A clamped beat as the last beat of a burst
+     - The beat counts, and the read after the 20-cycle wait gives the final count
+     - Bench run ``saturation``
+   * - A clamped beat in flight when a release command discards the open sets
+     - The beat counts, and its set is discarded without a snapshot
+     - Bench run ``review``
+   * - A clamp followed by an idle input (E1)
+     - The count is made at the 9th ``clk`` edge after the beat is taken, with no later beat
+     - Bench run ``review``
+   * - A compute reset while a status copy is in flight
+     - The copy holds the count from before or after the reset, and the next copy holds 0
+     - Bench runs ``reset_compute`` and ``reset_both``
+   * - A configuration reset while a status copy is in flight
+     - ERRORS reads 0 until the next copy completes, and then the count again
+     - Bench runs ``reset_config`` and ``reset_both``
+   * - The count at 0xFFFF, with more clamped beats (E9)
+     - The count holds at 0xFFFF
+     - eco/count_hold.sh
+
+The patched copy keeps the twelve bench runs of release 1.1 (``workload``, ``carriers``, ``zero_noise``,
+``equal_interference``, ``saturation``, ``errors``, ``switch``, ``stalls``, ``reset_compute``, ``reset_config``,
+``reset_both`` and ``review``), and ``signoff run signoff/ime_eco1.toml --only design,bench`` runs them on the
+patched RTL. They all pass, with 1.0101 RE per cycle and one SINR pair every 8 cycles in ``workload``. Coverage
+of the patched RTL is 99.29% of lines and 98.09% of branches. The mutants leave 2 survivors of 30 in the whole
+design and 2 of 20 in its control logic (28 and 18 killed).

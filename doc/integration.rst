@@ -12,9 +12,12 @@ Hand-off views
 ==============
 
 ``make signoff`` builds run ``main`` to GDS, runs the ECO round on it and signs off the result as run
-``main_eco``. ``make handoff`` then writes the views below from the final database of ``main_eco`` into
-``build/handoff/`` and checks them. It needs only the checkout, the installed OpenROAD flow scripts, the ASAP7
-kit and the sign-off command. The SRAM power assumption that goes with the views is given under SRAM power.
+``main_eco``, which is release 1.1. It then applies ECO 1 to the final database of ``main_eco`` (``make eco1``)
+and signs off the result as run ``main_eco1``, which is release 1.2. Release 1.2's views come from
+``main_eco1``. ``make handoff`` writes the views below from the final database of ``main_eco1`` into
+``build/handoff/`` and checks them, and ``make handoff RUN=main_eco`` writes those of release 1.1 into
+``build/handoff_main_eco/``. It needs only the checkout, the installed OpenROAD flow scripts, the ASAP7 kit and
+the sign-off command. The SRAM power assumption that goes with the views is given under SRAM power.
 
 .. list-table::
    :header-rows: 1
@@ -78,16 +81,19 @@ Clocks and resets
        ``cfg_clk`` running. Bounded to 904.2 ps like ``rst_n``.
 
 The timing models carry the block's clock insertion in their arcs, so the top balances its tree to the
-block's clock pins with the latencies below. They are the arrivals at the register clock pins of the release
-layout, with sign-off's extraction and the 5% derate, from scripts/targets.sh on ``main_eco``.
+block's clock pins with the latencies of the release that you integrate. The table gives those of release 1.1,
+the arrivals at the register clock pins of its layout, with sign-off's extraction and the 5% derate, from
+scripts/targets.sh on ``main_eco``. ECO 1 adds 49 flip-flops behind existing clock gates and repairs the nets
+that it changes, so the arrivals can move. Release 1.2's come from the same script on ``main_eco1`` in its
+sign-off run.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - Clock
-     - SS, late arrival (ps)
-     - FF, late arrival (ps)
+     - SS, late arrival, release 1.1 (ps)
+     - FF, late arrival, release 1.1 (ps)
    * - ``clk``
      - 320.2 to 357.5, mean 335.5 (macro pins 378.8 to 407.4)
      - 181.4 to 212.7, mean 192.6 (macro pins 212.4 to 240.9)
@@ -156,10 +162,10 @@ Outside ``shift`` the scan ports keep 40% of their clock's period. ``test_mode``
 constant in each mode and have no budget.
 
 The Liberty models are measured with the drivers and loads above. A stronger driver on ``clk`` or ``cfg_clk`` gives
-a sharper clock edge than the models assume, and the block's outputs then switch earlier than the models show.
-With ``BUFx6f_ASAP7_75t_L`` on every input, the models read up to 10.6 ps more hold slack at the outputs than
-flat timing at SS and 4.0 ps at FF, and with 4 fF on every port as well, 16.4 and 9.3 ps. Keep that margin at
-the block's outputs, or time them flat.
+a sharper clock edge than the models assume, and the block's outputs then switch earlier than the models show. With
+``BUFx6f_ASAP7_75t_L`` on every input, release 1.1's models read up to 10.6 ps more hold slack at the outputs than
+flat timing at SS and 4.0 ps at FF, and with 4 fF on every port as well, 16.4 and 9.3 ps. Keep that margin at the
+block's outputs, or time them flat.
 
 
 Pins
@@ -167,8 +173,9 @@ Pins
 
 ``flow/pins.tcl`` gives each group of ports an edge and a span, and the placer chooses each pin's position within
 its span at global placement. Pins on the west and east edges are on M4, and pins on the north and south edges on
-M5. The table gives where the pins of the release layout lie, from scripts/pin_spans.tcl on the final database
-of ``main_eco``, measured from the die's lower-left corner (die 181.44 x 120.96 um).
+M5. The table gives where the pins of release 1.1 lie, from scripts/pin_spans.tcl on the final database of
+``main_eco``, measured from the die's lower-left corner (die 181.44 x 120.96 um). ECO 1 moves no port or pin,
+and the frozen check of release 1.2's sign-off holds ``main_eco1`` to the pins of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +185,7 @@ of ``main_eco``, measured from the die's lower-left corner (die 181.44 x 120.96 
      - Ports
      - Layer
      - Allowed span
-     - Pins of the release
+     - Pins of release 1.1
    * - West
      - ``re_`` (137 pins)
      - M4
@@ -313,24 +320,65 @@ scanned.
      - Both clocks at 10 ns. Every clock gate is open, the reset synchronizers are bypassed, and the chains shift.
 
 No chain mixes the two clocks. ASAP7's scan flip-flop has only an inverted output, so a chain of an odd number
-of flip-flops returns its pattern inverted.
+of flip-flops returns its pattern inverted. ECO 1 adds 33 flip-flops to chains of the compute domain and 16
+inside chain 7 without stitching the chains again, so in release 1.2 the compute chains can differ in length by
+up to 34 flip-flops. The Khulna-IME specification, section Scan, gives the bounds.
 
 
 Release and open items
 ======================
 
-These notes describe release 1.1 (commit 545a26f), the run ``main_eco`` built by ``make signoff`` with the flow
-of commit 1bdb02d. It passed sign-off with nothing pending, and the hand-off views passed both of their checks.
-These points remain for you to carry at the top:
+These notes describe release 1.2, run ``main_eco1``. It is release 1.1 (commit 545a26f, run ``main_eco``) with
+ECO 1, which adds the clamp count below and changes no other function, port or pin. ``make eco1`` builds it on
+the final database of ``main_eco``, and ``make signoff`` builds and signs off both releases. The figures that
+the views move, namely the clock latencies, the IR drop and the hold slack, are filled in for release 1.2 from
+its sign-off run. Where these notes give such a figure, it is labelled as release 1.1's.
+
+
+Clamp count
+-----------
+
+Release 1.2 gives a new field in the ERRORS register (0x003). The interface specification, section Clamped adds,
+gives its rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Register
+     - Field
+     - Contents
+   * - ERRORS (0x003)
+     - [15:0]
+     - Protocol-error beats, as in release 1.1
+   * - ERRORS (0x003)
+     - [31:16]
+     - Beats whose add into their covariance set clamped at least one of its four values. Reads 0 in release
+       1.1.
+
+A beat counts once, however many values clamped. The count holds at 0xFFFF, and only a compute reset clears it. A
+read does not clear it, and neither does a configuration reset. A nonzero count means that at least one set was
+clamped, so the SINR reported from that set rests on saturated values. Software that expects 0 in ERRORS[31:16]
+must be changed to read the field. The count is made at least 9 ``clk`` edges after a beat is taken, and both
+fields reach the register through the status handshake, so read them 20 ``cfg_clk`` cycles after traffic stops.
+
+
+Release 1.1
+-----------
+
+Release 1.1 was built by ``make signoff`` with the flow of commit 1bdb02d. It passed sign-off with nothing
+pending, and its hand-off views passed both of their checks. These points of release 1.1 remain for you to
+carry at the top:
 
 * The power and IR figures rest on the SRAM power assumption above, and paths through the macros on their
   typical-only views, so both are estimates.
-* The IR result holds only for the assumed bumps. The block's ``VSS`` drop peaks at 2.63% in its north-west
-  corner, 34.8 um from the nearest ``VSS`` feed point, so a ``VSS`` bump near that corner gives the most back.
+* The IR result holds only for the assumed bumps. In release 1.1 the block's ``VSS`` drop peaks at 2.63% in
+  its north-west corner, 34.8 um from the nearest ``VSS`` feed point, so a ``VSS`` bump near that corner gives
+  the most back.
 * The timing models are exact for the drivers and loads of the port budgets. With a stronger driver, keep the
   margin given under Port budgets at the block's outputs, or time them flat.
-* Hold inside the block has 3.2 ps at FF. Flat timing of the top with the block's netlist and SPEF adds the
-  top's own on-chip variation, which can take a few ps of that.
+* Hold inside the block of release 1.1 has 3.2 ps at FF. Flat timing of the top with the block's netlist and
+  SPEF adds the top's own on-chip variation, which can take a few ps of that.
 
 
 What the top must not do

@@ -241,6 +241,27 @@ After the end-of-burst beat, ``re_ready`` stays 0 until every snapshot of the bu
 SINR stage has read its serving vectors for the last one. The buffer is then OPEN.
 
 
+Clamped adds
+------------
+
+The add of a beat's sum into its set saturates each of the set's four 36-bit values, as the Khulna-IME
+specification gives it. ERRORS[31:16] counts the beats whose add clamped at least one of those values. The count
+follows these rules.
+
+* A beat counts once, however many of the four values clamped and at whichever limit, upper or lower.
+* Only a processed beat that adds to its process's open set can clamp. A beat that starts a set loads its sum,
+  which always fits, and dropped and protocol-error beats add nothing.
+* A beat counts when its add is made, whatever then happens to its set. This holds for the end-of-burst beat,
+  whose set closes right after its add, and for a beat taken before a release, whose set the release then
+  discards.
+* The count holds at 0xFFFF. Only a compute reset clears it, and neither a read nor a configuration reset does.
+
+The count is made later in the pipeline than the other counts. For a beat that finds the input register free
+and does not wait, ERRORS[15:0] counts a protocol-error beat at the 1st ``clk`` edge after the port takes it,
+and ERRORS[31:16] counts a clamped beat at the 9th. The count is made at that edge even if the input is idle
+from then on. Release 1.1 (commit 545a26f) does not have the count, and ERRORS[31:16] reads 0 there.
+
+
 Estimate writes
 ===============
 
@@ -392,7 +413,7 @@ and read-only registers ignore writes.
    * - 0x003
      - ERRORS
      - RO
-     - [15:0] protocol-error beats, [31:16] 0
+     - [15:0] protocol-error beats, [31:16] beats whose add clamped an accumulator (0 in release 1.1)
    * - 0x004
      - COMMAND
      - WO, reads 0
@@ -418,12 +439,21 @@ and read-only registers ignore writes.
 Here c is the carrier (0 to 3) and p the process (0 to 3). Every register resets to 0 except ID, and unused bits
 of the RW registers read 0. A carrier with N_RB = 0 treats every beat as a protocol error, so you program a
 carrier before its first set. The counters saturate at 0xFFFF, are cleared only by a compute reset, and are not
-cleared by a read.
+cleared by a read. A configuration reset clears only their copies, as given below.
 
 STATUS[4] and STATUS[11] live in the configuration domain and are current. The rest of STATUS, DROPS and ERRORS
 live in the compute domain and reach the configuration domain through a status handshake that runs all the time.
-A read returns the last completed copy, which is a few cycles old. After traffic stops, wait 20 ``cfg_clk``
-cycles before you read the final counts.
+A read returns the last completed copy. A count that changes reaches the copy within two rounds of the status
+handshake, at most 9 ``cfg_clk`` and 6 ``clk`` periods (42 ns) after its change when every synchronizer takes
+its input at the first edge, and a read whose acknowledge rises at a later ``cfg_clk`` edge returns it. After
+traffic stops, wait 20 ``cfg_clk`` cycles before you read the final counts.
+
+Every field of one copy is taken from the compute domain at the same edge, but the counts are made at different
+stages of the pipeline. ERRORS[15:0] counts a beat in its first cycle at the input, and ERRORS[31:16] counts a
+clamped beat when its add is made, some cycles later (Clamped adds). A copy taken while beats are in flight can
+therefore hold an error count that already includes a beat and a clamp count that does not yet include an
+earlier one, so the two fields of one read can describe different beats. Compare them only once traffic has
+stopped and the 20 cycles have passed.
 
 
 Shadow copy
@@ -492,8 +522,8 @@ through. Every flip-flop takes its reset through its data input, so in scan test
      - ``cfg_ack`` and ``cfg_rdata`` are 0, as given below. ``re_``, ``ce_`` and ``rpt_`` keep working.
    * - State lost
      - The pipeline, open sets and snapshots, every filter valid bit (the filter history), the report queue
-       including a half-presented pair, the drop and error counts, and the shadow configuration, which goes
-       to 0.
+       including a half-presented pair, the drop, error and clamp counts, and the shadow configuration, which
+       goes to 0.
      - Every register goes to its reset value, the status copies to 0, and the pending bit to 1.
    * - After reset
      - The buffer is OPEN. The compute domain requests one fresh shadow copy whatever the pending bit says,
@@ -501,11 +531,12 @@ through. Every flip-flop takes its reset through its data input, so in scan test
        start. Estimate writes are then discarded until a ``ce_first`` write.
      - The compute domain keeps running with its shadow. The next copy brings the reset values, so you
        program the registers again before the next set. The copied fields of STATUS, DROPS and ERRORS read 0
-       until the next status copy completes. The reset sets STATUS[11] to 1, and the bit clears when the
-       configuration domain acknowledges the next shadow copy. The compute domain requests that copy while
-       the buffer is OPEN and before the first write of a set. If the request has reached the configuration
-       domain before the reset ends, the bit clears at the first ``cfg_clk`` edge after the reset, and the
-       first read after the reset gives STATUS[11] at 0. Otherwise STATUS[11] reads 1 until that copy.
+       until the next status copy completes, and then read the counts again, which the configuration reset does not
+       clear. The reset sets STATUS[11] to 1, and the bit clears when the configuration domain acknowledges the
+       next shadow copy. The compute domain requests that copy while the buffer is OPEN and before the first write
+       of a set. If the request has reached the configuration domain before the reset ends, the bit clears at the
+       first ``cfg_clk`` edge after the reset, and the first read after the reset gives STATUS[11] at 0. Otherwise
+       STATUS[11] reads 1 until that copy.
 
 The minimum length covers the two synchronizer flip-flops, the clock gates, which the synchronized reset opens
 one edge after it acts, and the clearing of every reset flip-flop. The handshakes between the domains need no
@@ -558,6 +589,14 @@ Where requests meet
    * - Report queue write and output read on ``u_rpt_ram``
      - The write goes first, because nothing after the input stalls. The output read waits, which delays
        ``rpt_valid`` and never reorders records.
+   * - Clamped add by the end-of-burst beat
+     - The beat counts once in ERRORS[31:16]. Its set then closes with the clamped values, after the add, as
+       every open set does at the end of a burst.
+   * - Clamped add by a beat taken before a release
+     - The beat passes through the pipeline and counts in ERRORS[31:16]. Its set is then discarded with every
+       other open set, without a snapshot.
+   * - Clamped add and a status copy
+     - The order is free. The copy holds ERRORS[31:16] with or without that beat, and the next copy holds it.
    * - Filter-state read and write-back of one entry
      - Never overlap. Issues are at least 8 cycles apart, and a read-modify-write takes at most 6.
    * - Close of a process's set and the start of its next set by one beat
@@ -581,7 +620,9 @@ Where requests meet
        then has no further effect, since the reset already opened the buffer and cleared every valid bit.
    * - Compute reset during a status copy
      - The copy may complete with values from before or after the reset, and the next copy carries the reset
-       state.
+       state, with every count at 0.
+   * - Compute reset after a clamped add
+     - The count goes to 0 with the other counts, whether or not it has already taken the beat.
    * - Compute reset while a pair is half presented
      - ``rpt_valid`` falls and the second record is lost with the queue.
    * - Configuration reset during a shadow copy
@@ -595,7 +636,7 @@ Where requests meet
        performed. STATUS[4] stays 1, and a new COMMAND write is held, until the handshake is back at rest.
    * - Configuration reset during a status copy
      - The handshake completes through its 4-phase protocol, and the copied fields read 0 until the next copy
-       completes.
+       completes. That copy brings the counts as they stand in the compute domain, including ERRORS[31:16].
    * - Configuration reset during a ``cfg_`` transfer
      - ``cfg_ack`` falls. A write that was acknowledged before the reset is lost with the registers. A request
        still held after the reset is served again.

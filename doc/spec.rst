@@ -142,20 +142,27 @@ for a beat that finds the input register free.
      - Registers the lane sum.
    * - c7
      - ``ime_accum``
-     - Process-select mux, 36-bit add and saturation into the set (the accumulate loop).
+     - Process-select mux, 36-bit add and saturation into the set (the accumulate loop). Registers the clamp
+       flag.
+   * - c8
+     - ``ime_accum``
+     - Adds the clamp flag into the clamp count.
 
 The close flags (close the own set before adding, and at the end of a burst close every set after adding) are
 decided in c1 and travel with the beat. After an end-of-burst beat, ``ime_accum`` closes the remaining open sets
 one per cycle in process order 0 to 3.
 
-With one lane a processed beat stays in c1 for two cycles. RE 0 (``re_data[47:0]``) passes into s1 at the end
-of the first cycle and RE 1 at the end of the second, and each RE then goes through c2 to c5 on its own, one
-cycle behind the other. In c6 the accumulate stage holds RE 0's products until RE 1's arrive and registers
-their sum as the lane sum, so c7 adds the beat into its set in one step and a set saturates once per beat, as
-with two lanes. The close of the process's previous set travels with RE 0, and the end of burst with
-RE 1. A beat that must wait stays in c1 in its first cycle until it can be processed. A dropped or
-protocol-error beat leaves the input register after one cycle. The next beat enters the input register at the
-end of the beat's last cycle in c1, from the skid register if that holds one.
+With one lane a processed beat stays in c1 for two cycles. RE 0 (``re_data[47:0]``) passes into s1 at the end of
+the first cycle and RE 1 at the end of the second, and each RE then goes through c2 to c5 on its own, one cycle
+behind the other. The accumulate stage holds RE 0's products until RE 1's arrive and registers their sum as the
+lane sum, so the beat is added into its set in one step and a set saturates once per beat, as with two lanes. From
+c6 on, a beat is therefore one cycle later than the table gives. For a beat that does not wait, the lane sum is
+registered at the 7th ``clk`` edge after the edge at which the port takes the beat, the add and the clamp flag at
+the 8th and the clamp count at the 9th, while the protocol-error count of c1 changes at the 1st. The close of the
+process's previous set travels with RE 0, and the end of burst with RE 1. A beat that must wait stays in c1 in its
+first cycle until it can be processed. A dropped or protocol-error beat leaves the input register after one cycle.
+The next beat enters the input register at the end of the beat's last cycle in c1, from the skid register if that
+holds one.
 
 
 Carrier sequence
@@ -272,6 +279,15 @@ values. A beat that starts a set loads its beat sum. A beat that adds to a set s
 acc = sat36(acc + beat sum) for each value. A closed set moves to a snapshot register with its carrier, process,
 subband and burst number.
 
+The block counts the beats whose add clamped, and the count is read in ERRORS[31:16]. An element clamps when bit 36
+of its 37-bit total differs from bit 35, which is the select of its saturation mux. In the cycle of the add the
+four selects are ORed, and for a beat that writes a set (``sum_valid`` and any bit of ``sum_write``) the result is
+registered into the flag ``clamp_seen``. In the next cycle the flag adds 1 to the 16-bit ``clamp_count``, which
+holds at 0xFFFF. A beat therefore counts once, whichever elements clamped and at either limit. A beat that starts a
+set adds its 30-bit sum to 0 and cannot clamp. Both registers have the compute reset and sit behind the clock gate
+of ``ime_accum``. The interface specification gives the count's rules at the registers, and section ECO 1 under
+Sizes and margins gives how the count was added to release 1.1.
+
 
 Normalization and filter
 ------------------------
@@ -381,6 +397,43 @@ while it is sampled. Each crossing path is bounded by ``set_max_delay -ignore_cl
 period (904.2 ps) and has no hold check, and so are the paths from the two reset ports to their synchronizers.
 No clock groups are declared, so no crossing goes unconstrained.
 
+The status handshake carries an 80-bit status word. Whenever no copy is in flight, the compute domain loads the
+word without its six reserved bits into the 74-bit ``status_hold``, behind the gate ``u_cdc/u_status_gate``, and
+requests a copy. The configuration domain copies ``status_hold`` into the 74-bit ``status_copy``, behind the
+gate ``u_cdc/u_status_copy_gate``, and the registers read the copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Status bits
+     - Field
+     - Register
+   * - [3:0]
+     - Buffer state (open, filling, sealed, ready)
+     - STATUS[3:0]
+   * - [5:4]
+     - Set carrier
+     - STATUS[6:5]
+   * - [9:6]
+     - Set burst number
+     - STATUS[10:7]
+   * - [15:10]
+     - Reserved, 0, and not held
+     -
+   * - [31:16]
+     - Drop count (``drop_count``)
+     - DROPS[15:0]
+   * - [47:32]
+     - Discarded estimate writes (``discard_count``)
+     - DROPS[31:16]
+   * - [63:48]
+     - Protocol-error count (``error_count``)
+     - ERRORS[15:0]
+   * - [79:64]
+     - Clamp count (``clamp_count``)
+     - ERRORS[31:16]
+
 Each reset port (``rst_n``, ``cfg_rst_n``) is active low and asynchronous at the port, and is synchronized in its
 own domain by ``ime_reset_sync`` into an active-high synchronous reset. No ASAP7 scan flip-flop has an
 asynchronous reset, so every flip-flop has a synchronous reset or none. Only control and valid registers are
@@ -435,7 +488,8 @@ gates act during reset.
    * - ``ime_cov_lane``
      - a residual enters, or either of its two stages holds one
    * - ``ime_accum``
-     - a slot is in any of its stages, sets wait to be flushed, a discard comes, or the filter takes a snapshot
+     - a slot is in any of its stages, sets wait to be flushed, a discard comes, the filter takes a snapshot, or
+       a clamp waits to be counted (``clamp_seen``)
    * - ``ime_filter``
      - a snapshot waits, an entry is in its six cycles, a restart is held, pairs are in flight in the SINR stage,
        or a serving word returns
@@ -445,7 +499,9 @@ gates act during reset.
      - a record pair arrives, its second record is held, or the queue holds records
 
 Each gate stays open for every edge that changes a register which is read later, such as a valid bit that falls
-or a residual that returns to 0. The valid bits that open a gate sit behind the same gate, because the gate is
+or a residual that returns to 0. The clamp flag of ``ime_accum`` is in its gate's enable for this reason. A beat
+can clamp in the unit's last busy cycle before the input goes idle, and without the flag the count would wait
+for the unit's next slot. The valid bits that open a gate sit behind the same gate, because the gate is
 open in every cycle in which they are 1. The valid bits of ``ime_residual`` and ``ime_cov_lane`` have no reset.
 They copy the valid bit ahead of them, which is 0 in reset while the reset holds the gate open. Each stage of the
 covariance lane takes one more edge after its last valid residual, so that its sums return to 0. This matters
@@ -480,6 +536,17 @@ same tree and the next group starts beside the last one, so the step has the ske
 A synchronizer's first stage is always followed by its own second stage, and a register that samples the other
 clock or a reset port, such as a handshake's bus register, is moved away from the end of its chain, so no chain
 ends on either.
+
+ECO 1 adds 33 flip-flops to the compute domain and 16 to the configuration domain of release 1.1's chains, which
+hold 1,156 or 1,157 compute flip-flops each and 668 in chain 7. The domains are not stitched again. Each new
+flip-flop joins a chain that holds its own gate group. ``clamp_seen`` and the 16 count bits go into a chain of
+the ``ime_accum`` gate, and the 16 new ``status_hold`` bits into a chain of ``u_cdc/u_status_gate``. The 16 new
+``status_copy`` bits go inside chain 7 and never at its end, because they sample a ``clk`` register. The compute
+chains therefore no longer stay within one flip-flop of each other. One chain grows by 17 and one by 16, or one
+by 33 where both gate groups lie on the same chain, so on the ECO database the compute chains may differ by up
+to 34 flip-flops. This spread is allowed because a new stitch of the domain would move nearly every shift step
+of a routed block, and each moved step would need its hold checked and repaired again. The longest chain grows
+to at most 1,190 flip-flops, which lengthens a scan load at 100 MHz by at most 0.33 us, to about 11.9 us.
 
 
 Memories and address maps
@@ -971,3 +1038,67 @@ The synthesis of a067131 gave 8,632 flip-flops, all of which become scan flip-fl
 (the two-lane trial synthesis gave 9,225). The seven compute-domain chains then hold at most 1,234 each, and a
 scan load takes at most about 12.3 us at 100 MHz. SLVT is allowed on at most 35% of the cells, which is about
 24,900 at 71,156 cells. LVT is unrestricted, and SLVT is used only where slack needs it.
+
+ECO 1
+-----
+
+ECO 1 adds the clamp count in ERRORS[31:16] to release 1.1 (commit 545a26f). The RTL and scripts of release 1.1
+stay as they are, so that make still builds its database. The RTL change is eco/rtl.patch, which make applies to
+a copy of the sources under ``build/eco1`` and synthesizes with the frozen flow's settings. The layout change is
+a script on the final database of release 1.1's run ``main_eco``, and it gives run ``main_eco1``. That run is
+signed off under signoff/ime_eco1.toml, with the limits of the release, a ``[frozen]`` table and its own goals,
+and its netlist is proved equal to the synthesis of the patched copy. ECO 1 is unlike the flow's ECO round
+(Hold margins), which repairs timing and changes no function.
+
+The script does not copy the fan-in cone of ``clamp_seen`` from the patched netlist, because that cone holds a
+second set of the four operand selects and 37-bit adders of the accumulate loop. It takes the clamp from eight
+existing nets of the accumulate loop in release 1.1's final netlist, which eco/clamp_nets.py finds by simulating
+that netlist against the RTL's clamp. In that netlist each element's clamp is the OR of two nets, one for the
+upper bound and one for the lower, and four of the eight nets carry the complement of their clamp. The script
+adds only these parts:
+
+* An OR4 of the four true nets, an AND4 of the four complemented nets with an inverter behind it, and an OA21
+  that combines the two with the beat's write condition (``sum_valid`` and a bit of ``sum_write``, outside
+  reset) into the D pin of ``clamp_seen``
+* The flag ``clamp_seen`` and the 16-bit count
+* The 16 new bits of ``status_hold`` and the 16 new bits of ``status_copy``
+* The read terms of ERRORS[31:16]
+* The flag's term in the gate enable of ``ime_accum``, whose enable cone the script rebuilds
+
+Setup and hold are repaired with buffers and sizes before the changed nets are routed, at the margins of the ECO
+round, and the changed nets are routed incrementally with a full route as the fallback. After the route, only
+changes that keep their wires (Vt swaps) are made, or else a repair is followed by an incremental route of the
+nets that it changed and a new extraction. The run record of release 1.2 gives the drift from the ECO's session
+to sign-off.
+
+The accumulate loop gains no logic in series. Each of the eight clamp nets gains one load, an input of the OR4
+or of the AND4, and the new path runs from there through that gate (and the inverter) and the OA21 to the D pin
+of ``clamp_seen``, one flip-flop behind the same gate as the accumulators. Sign-off times that path with the
+loop, and the run record of release 1.2 compares the loop's slack before and after ECO 1.
+
+ECO 1 adds 49 flip-flops, all of them scan flip-flops. The ECO database then holds 8,810, of which 8,126 are in
+the compute domain and 684 in the configuration domain (Scan gives their chains).
+
+The goal ``cells_added`` of signoff/ime_eco1.toml counts every cell of ``main_eco1`` that the final database of
+release 1.1 does not hold, so it counts the repair's buffers as well as the patch's cells. The ECO round of
+release 1.1 alone added 107 hold buffers, and a bound taken from the patch's cells alone would not hold. The
+bound is therefore the sum of the two parts in the table. The patch's part counts the cells as the ECO script
+builds them. The synthesis of the patched copy does not give that count, because a synthesis of the whole block
+differs from run to run, and it has 71,349 cells against the 71,444 of release 1.1, fewer although the patch
+adds logic. The repair's part is the 107 hold buffers of release 1.1's ECO round, taken as the expected repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Part
+     - Cells
+   * - The patch, as the ECO script builds it: the 49 scan flip-flops and 195 logic cells, which are the clamp
+       and write logic of the flag, the count's incrementer with its hold at 0xFFFF, the data logic of the new
+       ``status_hold`` and ``status_copy`` bits, the read terms of ERRORS[31:16] and the enable term
+     - 244
+   * - The expected repair: hold buffers on the D and SI pins of the new flip-flops, and buffers on the clamp
+       nets and read terms that the ECO loads, taken at the 107 hold buffers of release 1.1's ECO round
+     - 107
+   * - Bound on ``cells_added``
+     - 351

@@ -104,17 +104,26 @@ proc eco1::q_net {flop} {
 }
 
 # Map a flip-flop's output nets to another's
-# QN maps to QN, and the output of each inverter on QN to the other's true output.
+# QN maps to QN, and the output of each inverter on QN to the other's true output. The true output is made
+# only when a copied cone reads it, so the map holds the flip-flop there.
 proc eco1::map_outputs {map source target} {
     set qn [[$source findITerm QN] getNet]
     dict set map [$qn getName] [[$target findITerm QN] getNet]
     foreach iterm [$qn getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [string match INV* [[$inst getMaster] getName]]} {
-            dict set map [[[$inst findITerm Y] getNet] getName] [eco1::q_net $target]
+            dict set map [[[$inst findITerm Y] getNet] getName] [list q $target]
         }
     }
     return $map
+}
+
+# Give the net that a map entry stands for
+proc eco1::mapped {entry} {
+    if {[llength $entry] == 2 && [lindex $entry 0] eq "q"} {
+        return [eco1::q_net [lindex $entry 1]]
+    }
+    return $entry
 }
 
 # Find the driver of a net
@@ -241,7 +250,7 @@ proc eco1::copy_cone {template others target map} {
             set pin [[$iterm getMTerm] getName]
             set driver [eco1::driver $net]
             if {[dict exists $map [$net getName]]} {
-                [$copy findITerm $pin] connect [dict get $map [$net getName]]
+                [$copy findITerm $pin] connect [eco1::mapped [dict get $map [$net getName]]]
             } elseif {$driver ne "" && [dict exists $copies [$driver getName]]} {
                 [$copy findITerm $pin] connect [[[dict get $copies [$driver getName]] findITerm Y] getNet]
             } else {
@@ -396,5 +405,13 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set term [eco1::cell NOR2x1_ASAP7_75t_L u_regs read [list A [[[lindex $copy $bit] findITerm QN] getNet] B $no_read]]
     [$data findITerm D] disconnect
     [$data findITerm D] connect [eco1::cell OR2x2_ASAP7_75t_L u_regs read [list A $old B $term]]
+}
+# Check that every new cell drives something
+foreach inst $eco1::added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2)} {
+            error "eco1: [$inst getName] drives no load"
+        }
+    }
 }
 puts "eco1: added [llength $eco1::added] cells, [llength [lsearch -all -glob [lmap inst $eco1::added {[$inst getMaster] getName}] SDFH*]] of them flip-flops"
