@@ -326,8 +326,8 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(ECO1_SPEF)/slow.spef $
 
 # Sign-off of ECO 1 as it stands
 # As for release 1.1, the project's scripts run after the command whatever it found. The floorplan check reads
-# the ECO's final database, whose chains hold the new flip-flops, and the clock gate bench runs in the
-# patched copy.
+# the placed database of run $(RUN), as for release 1.1, and the chains of the ECO's final database, which
+# hold the new flip-flops. The clock gate bench runs in the patched copy.
 .PHONY: signoff-eco1
 signoff-eco1: $(ECO1)/design.json $(VIEWS)
 	status=0; \
@@ -337,7 +337,8 @@ signoff-eco1: $(ECO1)/design.json $(VIEWS)
 	scripts/targets.sh $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/2_floorplan.odb build/signoff/ime_eco1/parasitics/SS.spef || status=1; \
 	scripts/exceptions.sh $(ECO1_RESULTS)/6_final.odb || status=1; \
 	(cd $(ECO1_SRC) && IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh) || status=1; \
-	IME_PLACED_ODB=$(ECO1_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	IME_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb IME_CHAINS_ODB=$(ECO1_RESULTS)/6_final.odb \
+		openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
 	eco/count_hold.sh || status=1; \
 	exit $$status
 

@@ -26,13 +26,14 @@ set die_height [ime::microns [$die dy]]
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 
 # Tell whether a net reaches another through buffers
+# Buffers include the delay cells (HB) that hold repair puts on the scan paths of a routed database.
 proc reaches {net target} {
     if {$net eq $target} {
         return 1
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             if {[reaches [[$inst findITerm Y] getNet] $target]} {
                 return 1
             }
@@ -127,8 +128,8 @@ foreach inst [$block getInsts] {
 result [expr {[llength $loose] == 0}] "every supply pin is on VDD or VSS ([llength $loose] [lrange $loose 0 2])"
 
 # Check the keep-outs
-# Rows stop a halo short of every macro, and each pin channel has a soft blockage that only buffers and
-# inverters from repair may enter.
+# Rows stop a halo short of every macro, and each pin channel has a soft blockage that only buffers,
+# inverters and delay cells from repair may enter.
 set near {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -156,7 +157,7 @@ result [expr {[llength $channels] == 5}] "five pin channels have soft blockages 
 set in_channel {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(BUF|INV)} [$master getName]]} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(BUF|INV|HB)} [$master getName]]} {
         continue
     }
     lassign [ime::box $inst] left bottom right top
@@ -234,16 +235,55 @@ result [expr {[lsort [dict keys $strap_layers]] eq {M1 M2 M7 M8 M9}}] "supply ra
 
 # Check the scan chains
 # Every flip-flop is a scan flip-flop on one of eight chains from scan_in to scan_out of its index. A chain
-# holds one clock, chain 7 the configuration clock, and ends on no synchronizer first stage.
-set plain [llength [ime::instances_of DFFHQN*]]
+# holds one clock, chain 7 the configuration clock, and ends on no synchronizer first stage. On a routed
+# database the chain runs through hold buffers and delay cells as well.
+proc chain_next {net seen} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [$inst getName]]} {
+            return $inst
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set found [chain_next [[$inst findITerm Y] getNet] $seen]
+            if {$found ne ""} {
+                return $found
+            }
+        }
+    }
+    return ""
+}
+
+
+# Read the chains from another database where one is named
+# An ECO changes the chains of a routed database, whose other checks belong to the placed one.
+set chain_block $block
+if {[info exists ::env(IME_CHAINS_ODB)]} {
+    set chain_db [odb::dbDatabase_create]
+    odb::read_db $chain_db $::env(IME_CHAINS_ODB)
+    set chain_block [[$chain_db getChip] getBlock]
+    puts "chains of $::env(IME_CHAINS_ODB)"
+}
+proc chain_flops {block master} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {[string match $master [[$inst getMaster] getName]]} {
+            incr found
+        }
+    }
+    return $found
+}
+
+set plain [chain_flops $chain_block DFFHQN*]
 result [expr {$plain == 0}] "no flip-flop without scan ($plain)"
 set on_chain 0
 foreach index {0 1 2 3 4 5 6 7} {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set net [[$chain_block findBTerm "scan_in\[$index\]"] getNet]
     set buffered 0
     foreach iterm [$net getITerms] {
-        if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set net [[[$iterm getInst] findITerm Y] getNet]
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             set buffered 1
         }
     }
@@ -253,12 +293,7 @@ foreach index {0 1 2 3 4 5 6 7} {
     set last ""
     set seen {}
     while {$net ne "NULL"} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $seen [[$iterm getInst] getName]]} {
-                set next [$iterm getInst]
-            }
-        }
+        set next [chain_next $net $seen]
         if {$next eq ""} {
             break
         }
@@ -268,7 +303,7 @@ foreach index {0 1 2 3 4 5 6 7} {
         set last $next
         set net [[$next findITerm QN] getNet]
     }
-    set out [[$block findBTerm "scan_out\[$index\]"] getNet]
+    set out [[$chain_block findBTerm "scan_out\[$index\]"] getNet]
     set ends [expr {$last ne "" && [reaches $net $out]}]
     set clock [expr {$index == 7 ? "cfg_clk" : "clk"}]
     result [expr {$length > 0 && $ends}] "chain $index runs from scan_in to scan_out through $length flip-flops"
@@ -288,7 +323,7 @@ foreach index {0 1 2 3 4 5 6 7} {
     }
     incr on_chain $length
 }
-set scan [llength [ime::instances_of SDFH*]]
+set scan [chain_flops $chain_block SDFH*]
 result [expr {$on_chain == $scan}] "all $scan scan flip-flops are on a chain ($on_chain)"
 
 puts "$passed passed, $failed failed"
