@@ -371,6 +371,37 @@ foreach corner $::env(CORNERS) {
 eco1::report "after the route"
 eco1::loop_slack "after the route"
 
+# Mend setup on the routed block by Vt alone
+# A cell's SLVT twin has its outline and pins, so the swap keeps every wire. A hold miss here would need new
+# buffers and another route, so it stops the stage.
+proc eco1::speed_up {} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            set master [get_property $cell ref_name]
+            if {[regexp {^(.*_ASAP7_75t_)[LR]$} $master -> stem] && ![string match ICG* $master] \
+                && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
+                replace_cell $cell ${stem}SL
+                incr swapped
+            }
+        }
+    }
+    return $swapped
+}
+
+for {set pass 0} {$pass < 4 && [sta::worst_slack -max] < 0} {incr pass} {
+    puts "eco1: swapped [eco1::speed_up] cells to SLVT on paths that miss setup"
+    eco1::report "after the swap"
+}
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    error "eco1: the routed block misses timing in this session"
+}
+
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
