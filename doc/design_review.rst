@@ -207,8 +207,8 @@ whose run needs the routed layout stays open.
        34-load ``sum_operand`` nets, against the 108 um2 left under the cell area goal.
      - The ECO takes the clamp from eight existing nets, an upper-bound and a lower-bound clamp net of each
        element (four of them complemented), which eco/clamp_nets.py finds by simulating release 1.1's final
-       netlist. It adds one OR4 of the four true nets, one AND4 of the four complemented ones and one OA21
-       that combines them with the beat's write condition, and then the flag, the count, the wider status
+       netlist. It adds one OR4 of the four true nets, two AND2 and a NAND2 of the four complemented ones and
+       one OA21 that combines them with the beat's write condition, and then the flag, the count, the wider status
        word, the read terms of ERRORS[31:16] and the changed gate enable. Equivalence against the synthesis of
        the patched copy proves the result.
      - ``frozen`` and ``equiv`` in the sign-off of signoff/ime_eco1.toml, its ``cells_added`` goal, and the
@@ -266,7 +266,7 @@ whose run needs the routed layout stays open.
      - The bound counts the patch's cells and the expected repair, and the specification states both (ECO 1
        under Sizes and margins).
      - The ``cells_added`` goal of signoff/ime_eco1.toml
-     - open. The goal is 351 (244 patch cells and 107 repair buffers), and the count waits for the routed
+     - open. The goal is 352 (245 patch cells and 107 repair buffers), and the count waits for the routed
        run.
    * - E9
      - minor

@@ -1057,9 +1057,9 @@ that netlist against the RTL's clamp. In that netlist each element's clamp is th
 upper bound and one for the lower, and four of the eight nets carry the complement of their clamp. The script
 adds only these parts:
 
-* An OR4 of the four true nets, an AND4 of the four complemented nets with an inverter behind it, and an OA21
-  that combines the two with the beat's write condition (``sum_valid`` and a bit of ``sum_write``, outside
-  reset) into the D pin of ``clamp_seen``
+* An OR4 of the four true nets, two AND2 of the complemented nets in pairs with a NAND2 behind them, and an
+  OA21 that combines the two with the beat's write condition (``sum_valid`` and a bit of ``sum_write``, outside
+  reset) into the D pin of ``clamp_seen``, all SLVT because the clamp nets arrive late in the cycle
 * The flag ``clamp_seen`` and the 16-bit count
 * The 16 new bits of ``status_hold`` and the 16 new bits of ``status_copy``
 * The read terms of ERRORS[31:16]
@@ -1072,8 +1072,10 @@ nets that it changed and a new extraction. The run record of release 1.2 gives t
 to sign-off.
 
 The accumulate loop gains no logic in series. Each of the eight clamp nets gains one load, an input of the OR4
-or of the AND4, and the new path runs from there through that gate (and the inverter) and the OA21 to the D pin
-of ``clamp_seen``, one flip-flop behind the same gate as the accumulators. Sign-off times that path with the
+or of an AND2, and the new path runs from there through one or two gates and the OA21 to the D pin of
+``clamp_seen``, one flip-flop behind the same gate as the accumulators. The new logic takes the compute reset
+from the net of its buffer tree that already feeds the accumulator's control, since the tree's root reached the
+count's D pins 12 ps too early for hold at FF. Sign-off times that path with the
 loop, and the run record of release 1.2 compares the loop's slack before and after ECO 1.
 
 ECO 1 adds 49 flip-flops, all of them scan flip-flops. The ECO database then holds 8,810, of which 8,126 are in
@@ -1093,12 +1095,12 @@ adds logic. The repair's part is the 107 hold buffers of release 1.1's ECO round
 
    * - Part
      - Cells
-   * - The patch, as the ECO script builds it: the 49 scan flip-flops and 195 logic cells, which are the clamp
+   * - The patch, as the ECO script builds it: the 49 scan flip-flops and 196 logic cells, which are the clamp
        and write logic of the flag, the count's incrementer with its hold at 0xFFFF, the data logic of the new
        ``status_hold`` and ``status_copy`` bits, the read terms of ERRORS[31:16] and the enable term
-     - 244
+     - 245
    * - The expected repair: hold buffers on the D and SI pins of the new flip-flops, and buffers on the clamp
        nets and read terms that the ECO loads, taken at the 107 hold buffers of release 1.1's ECO round
      - 107
    * - Bound on ``cells_added``
-     - 351
+     - 352

@@ -278,32 +278,59 @@ for {set bit 58} {$bit < 74} {incr bit} {
 set rst [eco1::net rst]
 set cfg_rst [eco1::net cfg_rst]
 
+# Take the compute reset from its buffer tree
+# The reset's root net reaches a flip-flop of the accumulator through one gate before the gated clock does,
+# which missed hold by 12 ps at FF. The new logic takes the tree net of true polarity that already feeds the
+# unit, nearest the accumulator's control, as the unit's own reset logic does.
+proc eco1::reset_net {root unit anchor} {
+    lassign [$anchor getLocation] ax ay
+    set best ""
+    set nets [list $root 0]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set inverted [lindex $nets 1]
+        set nets [lrange $nets 2 end]
+        set feeds 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^BUF} $master]} {
+                lappend nets [[$inst findITerm Y] getNet] $inverted
+            } elseif {[regexp {^INV} $master]} {
+                lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+            } elseif {[string match "$unit/*" [$inst getName]]} {
+                set feeds 1
+            }
+        }
+        set driver [eco1::driver $net]
+        if {$inverted || !$feeds || $driver eq ""} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco1: no net of [$root getName]'s tree feeds $unit"
+    }
+    puts [format "eco1: reset of %s from %s, driven %.1f um from %s" $unit [$best getName] \
+        [ime::microns $best_distance] [$anchor getName]]
+    return $best
+}
+
+set rst [eco1::reset_net $rst u_accum [eco1::inst {u_accum/sum_valid$_SDFF_PP0_}]]
+
 # Take the clamp from the saturation selects
 # ime::clamp_nets comes from eco/clamp_nets.py: for each element of the accumulate loop, the existing nets
 # whose OR is that element's clamp, each with 1 where the net carries the complement. The selects come late
-# in the loop, so the true ones meet in an OR and the complements in an AND, and one OA21 takes both with the
-# beat's write.
-proc eco1::tree {kind unit terms} {
-    set masters [dict create OR {2 OR2x2 3 OR3x1 4 OR4x1} AND {2 AND2x2 3 AND3x1 4 AND4x1}]
-    while {[llength $terms] > 1} {
-        set group [lrange $terms 0 3]
-        set terms [lrange $terms 4 end]
-        if {[llength $group] == 1} {
-            lappend terms {*}$group
-            continue
-        }
-        set pins {}
-        foreach pin {A B C D} net $group {
-            if {$net ne ""} {
-                lappend pins $pin $net
-            }
-        }
-        set master [dict get $masters $kind [llength $group]]_ASAP7_75t_L
-        lappend terms [eco1::cell $master $unit clamp $pins]
-    }
-    return [lindex $terms 0]
-}
-
+# in the loop, about 100 ps before the flag's setup at SS, so the true ones meet in one OR, the complements in
+# AND pairs and a NAND, and an OA21 takes both with the beat's write, all of them SLVT.
 set true_terms {}
 set complement_terms {}
 foreach {element net_name inverted} $::ime::clamp_nets {
@@ -313,11 +340,32 @@ foreach {element net_name inverted} $::ime::clamp_nets {
         lappend true_terms [eco1::net $net_name]
     }
 }
-if {![llength $true_terms] || ![llength $complement_terms]} {
-    error "eco1: clamp nets [llength $true_terms] true and [llength $complement_terms] complemented, not both"
+if {[llength $true_terms] < 2 || [llength $true_terms] > 4 || [llength $complement_terms] < 2 || [llength $complement_terms] > 6} {
+    error "eco1: clamp nets [llength $true_terms] true and [llength $complement_terms] complemented, not 2 to 4 and 2 to 6"
 }
-set upper [eco1::tree OR u_accum $true_terms]
-set none_lower [eco1::tree AND u_accum $complement_terms]
+set pins {}
+foreach pin {A B C D} net $true_terms {
+    if {$net ne ""} {
+        lappend pins $pin $net
+    }
+}
+set upper [eco1::cell [dict get {2 OR2x2 3 OR3x2 4 OR4x2} [llength $true_terms]]_ASAP7_75t_SL u_accum clamp $pins]
+set pairs {}
+for {set index 0} {$index < [llength $complement_terms]} {incr index 2} {
+    set pair [lrange $complement_terms $index [expr {$index + 1}]]
+    if {[llength $pair] == 2} {
+        lappend pairs [eco1::cell AND2x2_ASAP7_75t_SL u_accum clamp [list A [lindex $pair 0] B [lindex $pair 1]]]
+    } else {
+        lappend pairs [lindex $pair 0]
+    }
+}
+set pins {}
+foreach pin {A B C} net $pairs {
+    if {$net ne ""} {
+        lappend pins $pin $net
+    }
+}
+set lower [eco1::cell [dict get {2 NAND2x1 3 NAND3x1} [llength $pairs]]_ASAP7_75t_SL u_accum clamp $pins]
 puts "eco1: clamp of [llength $true_terms] true and [llength $complement_terms] complemented saturation selects"
 
 # Register a clamp of a written beat
@@ -326,8 +374,7 @@ set no_write [eco1::cell AND4x1_ASAP7_75t_L u_accum seen [list \
     A [eco1::qn "u_accum/sum_write\[0\]\$_SDFF_PN0_"] B [eco1::qn "u_accum/sum_write\[1\]\$_SDFF_PN0_"] \
     C [eco1::qn "u_accum/sum_write\[2\]\$_SDFF_PN0_"] D [eco1::qn "u_accum/sum_write\[3\]\$_SDFF_PN0_"]]]
 set write [eco1::cell NOR3x1_ASAP7_75t_L u_accum seen [list A [eco1::qn {u_accum/sum_valid$_SDFF_PP0_}] B $no_write C $rst]]
-set lower [eco1::cell INVx1_ASAP7_75t_L u_accum seen [list A $none_lower]]
-[$seen findITerm D] connect [eco1::cell OA21x2_ASAP7_75t_L u_accum seen [list A1 $upper A2 $lower B $write]]
+[$seen findITerm D] connect [eco1::cell OA21x2_ASAP7_75t_SL u_accum seen [list A1 $upper A2 $lower B $write]]
 
 # Keep the unit's clock running until the clamp is counted
 set gate [eco1::inst u_accum/u_clock_gate/u_cell]
@@ -336,8 +383,10 @@ set enable [[$gate findITerm ENA] getNet]
 [$gate findITerm ENA] connect [eco1::cell OR2x2_ASAP7_75t_L u_accum enable [list A $enable B [eco1::q_net $seen]]]
 
 # Count clamped beats up to all ones
-# The carry runs inverted (high where the bits below stop it), so that each stage is an OR of the last
-# carry and a bit's QN.
+# The carry runs inverted, high where a bit below stops it, so that each carry is an OR of the count's QN.
+# It looks ahead by groups of four: a group's carry ORs the first carry with the zero terms of the groups
+# below, and a bit's carry ORs its group's carry with the QN of the bits below it in the group. The zero
+# terms also give the hold at all ones.
 set count_qn [lmap flop $count {[$flop findITerm QN] getNet}]
 set zero_terms {}
 foreach start {0 4 8 12} {
@@ -347,14 +396,28 @@ foreach start {0 4 8 12} {
 }
 set any_zero [eco1::cell OR4x1_ASAP7_75t_L u_accum count [list A [lindex $zero_terms 0] B [lindex $zero_terms 1] \
     C [lindex $zero_terms 2] D [lindex $zero_terms 3]]]
-set carry [eco1::cell NAND2x1_ASAP7_75t_L u_accum count [list A [eco1::q_net $seen] B $any_zero]]
+set first [eco1::cell NAND2x1_ASAP7_75t_L u_accum count [list A [eco1::q_net $seen] B $any_zero]]
+set group_carry [list $first \
+    [eco1::cell OR2x2_ASAP7_75t_L u_accum count [list A $first B [lindex $zero_terms 0]]] \
+    [eco1::cell OR3x1_ASAP7_75t_L u_accum count [list A $first B [lindex $zero_terms 0] C [lindex $zero_terms 1]]] \
+    [eco1::cell OR4x1_ASAP7_75t_L u_accum count [list A $first B [lindex $zero_terms 0] C [lindex $zero_terms 1] \
+        D [lindex $zero_terms 2]]]]
 for {set bit 0} {$bit < 16} {incr bit} {
-    set qn [lindex $count_qn $bit]
-    set same [eco1::cell XNOR2x1_ASAP7_75t_L u_accum count [list A $qn B $carry]]
-    [[lindex $count $bit] findITerm D] connect [eco1::cell NOR2x1_ASAP7_75t_L u_accum count [list A $rst B $same]]
-    if {$bit < 15} {
-        set carry [eco1::cell OR2x2_ASAP7_75t_L u_accum count [list A $carry B $qn]]
+    set group [expr {$bit / 4}]
+    set base [expr {4 * $group}]
+    set below [lrange $count_qn $base [expr {$bit - 1}]]
+    set carry [lindex $group_carry $group]
+    if {[llength $below]} {
+        set pins [list A $carry]
+        foreach pin {B C D} net $below {
+            if {$net ne ""} {
+                lappend pins $pin $net
+            }
+        }
+        set carry [eco1::cell [dict get {1 OR2x2 2 OR3x1 3 OR4x1} [llength $below]]_ASAP7_75t_L u_accum count $pins]
     }
+    set same [eco1::cell XNOR2x1_ASAP7_75t_L u_accum count [list A [lindex $count_qn $bit] B $carry]]
+    [[lindex $count $bit] findITerm D] connect [eco1::cell NOR2x1_ASAP7_75t_L u_accum count [list A $rst B $same]]
 }
 
 # Hold the count for the status copy

@@ -161,7 +161,7 @@ max = 37.5
 # repair's buffers. No cell of release 1.1 moves or goes.
 [[goal]]
 figure = "cells_added"
-max = 351
+max = 352
 
 [[goal]]
 figure = "cells_removed"

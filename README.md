@@ -156,7 +156,7 @@ The RTL was frozen at a067131. These changes followed:
 
 The project needs the sign-off command `signoff` installed on the machine; only its SIGNOFF PASS counts as
 signed off. It also uses OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module ($PYTHON_EXE), and Python 3.
+OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module ($PYTHON_EXE), Python 3 and patch.
 
 ## Use
 
@@ -164,19 +164,24 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants`, the clock gate bench, the
-flow through global placement, `signoff run --early` on the placed database and scripts/check_floorplan.tcl.
-The other targets:
+It runs `signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants`, the clock gate bench, ECO 1's
+checks on its patched copy (`signoff run signoff/ime_eco1.toml --only lock,design,bench,mutants`, the patched
+clock gate bench and eco/count_hold.sh), the flow through global placement, `signoff run --early` on the placed
+database and scripts/check_floorplan.tcl. The other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | the release from a clean checkout: run `main` to GDS, sign-off's extraction of it, the ECO round, and the sign-off of the ECO run `main_eco` with every project script, all at 8 threads (about 2.5 hours); `make final` is the same |
+| `make signoff` | the releases from a clean checkout: run `main` to GDS, sign-off's extraction of it, the ECO round, and the sign-off of the ECO run `main_eco` with every project script (release 1.1), then ECO 1 on that database and the sign-off of run `main_eco1` under signoff/ime_eco1.toml with every project script (release 1.2), all at 8 threads; `make final` is the same |
 | `make signoff-run RUN=NAME` | the sign-off command and the project's scripts on a run as it stands; `SIGNOFF_ARGS` passes `--record` or `--release` |
 | `make bench`, `make gates` | the testbench through sign-off, and the clock gate bench |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `gds` | the flow stage by stage, each saving its database under build/flow/main |
 | `make eco_spef`, `make eco` | sign-off's extraction of `main` and the ECO round on it, which writes run `main_eco` |
+| `make eco1-src`, `make eco1-synth` | the patched copy of the sources in build/eco1/src (the patches in eco/), and its synthesis with the frozen flow's settings |
+| `make eco1` | ECO 1 on the final database of `main_eco` (eco/eco1.tcl), which writes run `main_eco1` |
+| `make signoff-eco1` | the sign-off command under signoff/ime_eco1.toml and the project's scripts on run `main_eco1` as it stands |
+| `eco/count_hold.sh` | the unit run of ECO 1's count up to 0xFFFF and its hold there; `eco/count_hold.sh eco/count_wrap.patch` must fail |
 | `make synth RUN=lanes2 LANES=2` | the two-lane variant, for the run record "Size by unit" |
-| `make handoff` | the hand-off views of `main_eco` in build/handoff, then scripts/handoff_check.py and scripts/model_check.sh on them |
+| `make handoff` | the hand-off views of `main_eco1` in build/handoff, then scripts/handoff_check.py and scripts/model_check.sh on them; `RUN=main_eco` writes release 1.1's |
 | `make pictures` | the placement and routing pictures in doc/images from the run's final database |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
