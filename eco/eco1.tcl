@@ -344,22 +344,22 @@ foreach net [dict values $rerouted] {
 puts "eco1: routing [dict size $rerouted] nets again"
 global_route -end_incremental
 
-# Route in detail
-# The router keeps the wires of unchanged nets. Where it stops on a pin without an access point (DRT-1231,
-# seen in release 1.1's round on a net that the round had not touched), every signal net loses its wires and
-# the block is routed in detail from the global routes.
-if {[catch {detailed_route -output_drc $::env(IME_ECO1_OUT_DIR)/5_route.drc.rpt} message]} {
-    puts "eco1: the incremental detailed route stopped: $message"
-    set destroyed 0
-    foreach net [[ime::block] getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr destroyed
-        }
+# Route every signal net in detail from the global routes
+# A trial of this stage routed only the changed nets in detail, with 0 violations, but the router wrote every
+# net's wires back as single paths. Where such a path runs on into a stub of the same layer that ends with no
+# extension, the streamed GDS cuts the path's end short, and sign-off's LVS found 5 M2 ends of the database
+# missing from the GDS (u_accum/slot_c4[6] at 84.936 53.343 um among them). A full route from the round's
+# global routes writes the stubs apart, as in release 1.1's round, whose GDS held every shape. It also serves
+# where an incremental route stops on DRT-1231.
+set destroyed 0
+foreach net [[ime::block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
-    puts "eco1: routing all $destroyed signal nets again in detail"
-    detailed_route -output_drc $::env(IME_ECO1_OUT_DIR)/5_route.drc.rpt
 }
+puts "eco1: routing all $destroyed signal nets again in detail"
+detailed_route -output_drc $::env(IME_ECO1_OUT_DIR)/5_route.drc.rpt
 write_db $::env(IME_ECO1_OUT_DIR)/5_3_eco1_route.odb
 
 # Time the routed block with a new extraction
@@ -372,11 +372,12 @@ eco1::report "after the route"
 eco1::loop_slack "after the route"
 
 # Mend setup on the routed block by Vt alone
-# A cell's SLVT twin has its outline and pins, so the swap keeps every wire. A hold miss here would need new
-# buffers and another route, so it stops the stage.
-proc eco1::speed_up {} {
+# Logic cells on paths under the setup margin take their SLVT twins, which have their outline and pins, so the
+# swap keeps every wire. Flip-flops and clock gates keep their Vt, since their clock-to-output sets hold. A miss that is left, or any hold miss, would need new buffers and another route, so it
+# stops the stage.
+proc eco1::speed_up {margin} {
     set swapped 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
             if {[get_property $pin direction] ne "output"} {
@@ -384,7 +385,7 @@ proc eco1::speed_up {} {
             }
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
-            if {[regexp {^(.*_ASAP7_75t_)[LR]$} $master -> stem] && ![string match ICG* $master] \
+            if {[regexp {^(.*_ASAP7_75t_)[LR]$} $master -> stem] && ![regexp {^(ICG|SDFH)} $master] \
                 && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
                 replace_cell $cell ${stem}SL
                 incr swapped
@@ -394,8 +395,8 @@ proc eco1::speed_up {} {
     return $swapped
 }
 
-for {set pass 0} {$pass < 4 && [sta::worst_slack -max] < 0} {incr pass} {
-    puts "eco1: swapped [eco1::speed_up] cells to SLVT on paths that miss setup"
+for {set pass 0} {$pass < 4 && [sta::worst_slack -max] < $::ime::setup_margin} {incr pass} {
+    puts "eco1: swapped [eco1::speed_up $::ime::setup_margin] cells to SLVT on paths under the setup margin"
     eco1::report "after the swap"
 }
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
