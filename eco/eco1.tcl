@@ -344,23 +344,31 @@ foreach net [dict values $rerouted] {
 puts "eco1: routing [dict size $rerouted] nets again"
 global_route -end_incremental
 
-# Route every signal net in detail from the global routes
-# A trial of this stage routed only the changed nets in detail, with 0 violations, but the router wrote every
-# net's wires back as single paths. Where such a path runs on into a stub of the same layer that ends with no
-# extension, the streamed GDS cuts the path's end short, and sign-off's LVS found 5 M2 ends of the database
-# missing from the GDS (u_accum/slot_c4[6] at 84.936 53.343 um among them). A full route from the round's
-# global routes writes the stubs apart, as in release 1.1's round, whose GDS held every shape. It also serves
-# where an incremental route stops on DRT-1231.
-set destroyed 0
-foreach net [[ime::block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+# Route in detail
+# The router keeps the wires of unchanged nets. Where it stops on a pin without an access point (DRT-1231,
+# seen in release 1.1's round on a net that the round had not touched), every signal net loses its wires and
+# the block is routed in detail from the global routes.
+if {[catch {detailed_route -output_drc $::env(IME_ECO1_OUT_DIR)/5_route.drc.rpt} message]} {
+    puts "eco1: the incremental detailed route stopped: $message"
+    set destroyed 0
+    foreach net [[ime::block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
     }
+    puts "eco1: routing all $destroyed signal nets again in detail"
+    detailed_route -output_drc $::env(IME_ECO1_OUT_DIR)/5_route.drc.rpt
 }
-puts "eco1: routing all $destroyed signal nets again in detail"
-detailed_route -output_drc $::env(IME_ECO1_OUT_DIR)/5_route.drc.rpt
-write_db $::env(IME_ECO1_OUT_DIR)/5_3_eco1_route.odb
+
+# Fill, connect the supplies and keep the routed database
+# OpenRCX orders every net's wires in place when it extracts. That drops the router's patch rectangles and
+# joins stubs into paths, which a trial's sign-off failed in routing (14,392 M2 minimum-area misses), DRC and
+# LVS. So the database is written here, and the session's extraction only times it.
+filler_placement $::env(FILL_CELLS)
+global_connect
+set routed $::env(IME_ECO1_OUT_DIR)/5_3_eco1_route.odb
+write_db $routed
 
 # Time the routed block with a new extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -373,8 +381,9 @@ eco1::loop_slack "after the route"
 
 # Mend setup on the routed block by Vt alone
 # Logic cells on paths under the setup margin take their SLVT twins, which have their outline and pins, so the
-# swap keeps every wire. Flip-flops and clock gates keep their Vt, since their clock-to-output sets hold. A miss that is left, or any hold miss, would need new buffers and another route, so it
-# stops the stage.
+# swap keeps every wire. Flip-flops and clock gates keep their Vt, since their clock-to-output sets hold. A miss
+# that is left, or any hold miss, would need new buffers and another route, so it stops the stage.
+set eco1::swaps {}
 proc eco1::speed_up {margin} {
     set swapped 0
     foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $margin] {
@@ -388,6 +397,7 @@ proc eco1::speed_up {margin} {
             if {[regexp {^(.*_ASAP7_75t_)[LR]$} $master -> stem] && ![regexp {^(ICG|SDFH)} $master] \
                 && [[ord::get_db] findMaster ${stem}SL] ne "NULL"} {
                 replace_cell $cell ${stem}SL
+                lappend eco1::swaps [[sta::sta_to_db_inst $cell] getName] ${stem}SL
                 incr swapped
             }
         }
@@ -403,7 +413,16 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
     error "eco1: the routed block misses timing in this session"
 }
 
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-write_db $::env(IME_ECO1_OUT_DIR)/5_route.odb
+# Write the routed database with the swaps
+# The swaps go to the copy kept before the extraction, cell by cell, and change no wire.
+set final [odb::dbDatabase_create]
+odb::read_db $final $routed
+set final_block [[$final getChip] getBlock]
+foreach {name master} $eco1::swaps {
+    set inst [$final_block findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [$final findMaster $master]]} {
+        error "eco1: could not swap $name to $master in the routed database"
+    }
+}
+puts "eco1: wrote the routed database with [expr {[llength $eco1::swaps] / 2}] swaps"
+odb::write_db $final $::env(IME_ECO1_OUT_DIR)/5_route.odb
