@@ -176,8 +176,8 @@ the specification of release 1.1, the plan of the change, and the sign-off comma
 equivalence checks. It worked cases through by reading and ran nothing. It gave five serious findings and five
 minor ones, E1 to E10, and ECO 1 carries every fix. Each finding stays open until the run that covers it
 passes. The statuses below rest on the patched copy's bench, coverage and mutants, eco/count_hold.sh, and the
-``equiv``, ``structure``, ``crossings`` and ``frozen`` checks on the changed database before routing. A finding
-whose run needs the routed layout stays open.
+sign-off of release 1.2's run ``main_eco1`` under signoff/ime_eco1.toml with the project's scripts (the run
+record "Release 1.2: ECO 1, a count of clamped accumulator adds").
 
 .. list-table::
    :header-rows: 1
@@ -213,8 +213,8 @@ whose run needs the routed layout stays open.
        the patched copy proves the result.
      - ``frozen`` and ``equiv`` in the sign-off of signoff/ime_eco1.toml, its ``cells_added`` goal, and the
        accumulate loop's slack before and after in the run record of release 1.2
-     - open. ``frozen`` and ``equiv`` passed before routing. The goal and the loop's slack wait for the routed
-       run.
+     - closed. ``frozen`` (9 of 9) and ``equiv`` (6 of 6) pass on ``main_eco1``, 265 cells added against the
+       goal of 352, and the loop reads +109.94 ps against +107.49 ps in release 1.1.
    * - E3
      - serious
      - The plan repaired setup and hold after the route and then wrote the GDS, so the repair's new buffers had
@@ -227,7 +227,9 @@ whose run needs the routed layout stays open.
        drift.
      - Routing and LVS in the sign-off of signoff/ime_eco1.toml, and the drift from the ECO's session to
        sign-off in the run record of release 1.2
-     - open until the routed run's routing, LVS and drift
+     - closed. Routing (6 of 6) and LVS (7 of 7) pass on ``main_eco1``, and the drift from the session to
+       sign-off was 0.00 ps of setup and of hold. A first run routed every net again and failed LVS, because
+       the session's extraction reordered the wires of the database that it then wrote (run record).
    * - E4
      - serious
      - The bench already has twelve runs, the most that the sign-off command accepts, and a bench outside it
@@ -251,14 +253,16 @@ whose run needs the routed layout stays open.
        specification's balance within one flip-flop.
      - The specification states the spread that ECO 1 allows, and why (Scan).
      - scripts/check_floorplan.tcl on the ECO database, which reports each chain's length
-     - open until the chain check of the routed run
+     - closed. scripts/check_floorplan.tcl passes 84 of 84 with the chains of ``main_eco1``, which hold 1,156 to
+       1,173 compute flip-flops.
    * - E7
      - minor
      - The 16 new configuration-domain copy bits sample a ``clk`` register. At the end of a chain they break the
        rule that no chain ends on a register that samples the other clock.
      - They are stitched inside chain 7, never at its end.
      - scripts/check_floorplan.tcl and the crossings check on the ECO database
-     - open. ``crossings`` passed before routing, and the chain check waits for the routed run.
+     - closed. ``crossings`` passes on ``main_eco1``, and chain 7 holds the 16 bits ahead of
+       ``u_cdc/status_copy[42]`` and ends on ``u_cdc/u_copy_request_sync/out``, as in release 1.1.
    * - E8
      - minor
      - ``cells_added`` counts repair buffers too, and the ECO round of release 1.1 alone added 107 hold buffers,
@@ -266,8 +270,7 @@ whose run needs the routed layout stays open.
      - The bound counts the patch's cells and the expected repair, and the specification states both (ECO 1
        under Sizes and margins).
      - The ``cells_added`` goal of signoff/ime_eco1.toml
-     - open. The goal is 352 (245 patch cells and 107 repair buffers), and the count waits for the routed
-       run.
+     - closed. 265 cells added (245 of the patch, 19 hold buffers and one repeater copy) against 352.
    * - E9
      - minor
      - The count reaches 0xFFFF only after at least 131,000 cycles, about 51 workload runs, far past the bench's

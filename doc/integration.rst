@@ -81,23 +81,28 @@ Clocks and resets
        ``cfg_clk`` running. Bounded to 904.2 ps like ``rst_n``.
 
 The timing models carry the block's clock insertion in their arcs, so the top balances its tree to the
-block's clock pins with the latencies of the release that you integrate. The table gives those of release 1.1,
+block's clock pins with the latencies of the release that you integrate. The table gives those of release 1.2,
 the arrivals at the register clock pins of its layout, with sign-off's extraction and the 5% derate, from
-scripts/targets.sh on ``main_eco``. ECO 1 adds 49 flip-flops behind existing clock gates and repairs the nets
-that it changes, so the arrivals can move. Release 1.2's come from the same script on ``main_eco1`` in its
-sign-off run.
+scripts/targets.sh on ``main_eco1``, with release 1.1's beside them. ECO 1 added 49 flip-flops behind existing
+clock gates and moved the arrivals by at most 1.7 ps (the latest ``cfg_clk`` pin at SS).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 12 22 22 22 22
 
    * - Clock
-     - SS, late arrival, release 1.1 (ps)
-     - FF, late arrival, release 1.1 (ps)
+     - SS, release 1.2 (ps)
+     - FF, release 1.2 (ps)
+     - SS, release 1.1 (ps)
+     - FF, release 1.1 (ps)
    * - ``clk``
+     - 320.5 to 358.0, mean 335.8 (macro pins 379.3 to 407.7)
+     - 181.6 to 212.8, mean 192.8 (macro pins 212.6 to 241.0)
      - 320.2 to 357.5, mean 335.5 (macro pins 378.8 to 407.4)
      - 181.4 to 212.7, mean 192.6 (macro pins 212.4 to 240.9)
    * - ``cfg_clk``
+     - 240.4 to 252.7, mean 245.3
+     - 132.2 to 143.2, mean 136.9
      - 240.5 to 251.0, mean 245.1
      - 132.2 to 143.2, mean 136.7
 
@@ -330,9 +335,11 @@ Release and open items
 
 These notes describe release 1.2, run ``main_eco1``. It is release 1.1 (commit 545a26f, run ``main_eco``) with
 ECO 1, which adds the clamp count below and changes no other function, port or pin. ``make eco1`` builds it on
-the final database of ``main_eco``, and ``make signoff`` builds and signs off both releases. The figures that
-the views move, namely the clock latencies, the IR drop and the hold slack, are filled in for release 1.2 from
-its sign-off run. Where these notes give such a figure, it is labelled as release 1.1's.
+the final database of ``main_eco``, and ``make signoff`` builds and signs off both releases. Release 1.2 passed
+sign-off under signoff/ime_eco1.toml (29 checks, goals 11 of 11) with every project script, and its hand-off views
+passed both of their checks (every model within 0.05 ps of flat timing at SS and at FF). Its setup slack at SS is
++12.5 ps and its hold slack at FF +10.0 ps, the static drop peaks at 2.63% on ``VSS`` and 1.77% on ``VDD`` as in
+release 1.1, and the workload power is 37.17 mW.
 
 
 Clamp count
@@ -363,22 +370,21 @@ must be changed to read the field. The count is made at least 9 ``clk`` edges af
 fields reach the register through the status handshake, so read them 20 ``cfg_clk`` cycles after traffic stops.
 
 
-Release 1.1
------------
+Points to carry at the top
+--------------------------
 
-Release 1.1 was built by ``make signoff`` with the flow of commit 1bdb02d. It passed sign-off with nothing
-pending, and its hand-off views passed both of their checks. These points of release 1.1 remain for you to
-carry at the top:
+Release 1.1 was built by ``make signoff`` with the flow of commit 1bdb02d, passed sign-off with nothing pending,
+and its hand-off views passed both of their checks. These points hold for both releases:
 
 * The power and IR figures rest on the SRAM power assumption above, and paths through the macros on their
   typical-only views, so both are estimates.
-* The IR result holds only for the assumed bumps. In release 1.1 the block's ``VSS`` drop peaks at 2.63% in
-  its north-west corner, 34.8 um from the nearest ``VSS`` feed point, so a ``VSS`` bump near that corner gives
+* The IR result holds only for the assumed bumps. The block's ``VSS`` drop peaks at 2.63% in its north-west
+  corner (34.8 um from the nearest ``VSS`` feed point in release 1.1), so a ``VSS`` bump near that corner gives
   the most back.
 * The timing models are exact for the drivers and loads of the port budgets. With a stronger driver, keep the
   margin given under Port budgets at the block's outputs, or time them flat.
-* Hold inside the block of release 1.1 has 3.2 ps at FF. Flat timing of the top with the block's netlist and
-  SPEF adds the top's own on-chip variation, which can take a few ps of that.
+* Hold inside the block has 10.0 ps at FF in release 1.2 (3.2 ps in release 1.1). Flat timing of the top with
+  the block's netlist and SPEF adds the top's own on-chip variation, which can take a few ps of that.
 
 
 What the top must not do

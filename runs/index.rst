@@ -359,3 +359,43 @@ figure or the run did not reach it.
      - 0
      - 9,792 (standard cells, sign-off)
      - :doc:`release-1.1`
+   * - ECO 1 trial, ripple carry (release 1.1's database, other clone)
+     - ECO 1 before cf0063c, 6 threads, changed nets routed in detail
+     - detailed route, 0 router violations
+     - -56.1 (ECO session, own extraction)
+     - \-
+     - +9.9 (ECO session)
+     - \-
+     - 0
+     - \-
+     - :doc:`release-1.2`
+   * - ECO 1 trial, carry look-ahead (release 1.1's database, other clone)
+     - ECO 1 of cf0063c, 6 threads, changed nets routed in detail
+     - GDS, sign-off: 26 checks and the goals passed, routing, DRC and LVS failed
+     - +12.5 (sign-off)
+     - \-
+     - +10.0 (sign-off)
+     - \-
+     - 0 (router), 20,738 (sign-off's rule check)
+     - 9,830 (standard cells, sign-off)
+     - :doc:`release-1.2`
+   * - ``main_eco1`` (release 1.2, first run)
+     - ECO 1 of 9860239 (every net routed again), clean clone
+     - GDS, 0 router violations; sign-off failed LVS (6 M2 ends missing from the GDS) and was stopped
+     - +10.7 (ECO session, own extraction)
+     - \-
+     - +9.5 (ECO session)
+     - \-
+     - 0 (router)
+     - \-
+     - :doc:`release-1.2`
+   * - ``main_eco1`` (release 1.2)
+     - ECO 1 of 911a6dd (changed nets routed again), clean clone
+     - GDS, SIGNOFF PASS (29 checks, goals 11 of 11), every project script, and ``--release`` SIGNOFF PASS (30 checks)
+     - +12.5 (sign-off)
+     - 0 (sign-off)
+     - +10.0 (sign-off)
+     - \-
+     - 0
+     - 9,830 (standard cells, sign-off)
+     - :doc:`release-1.2`

@@ -7,19 +7,32 @@ subband in saturating 36-bit accumulators, filters it over subframes, and report
 in signed Q7.8 dB. It is one flat ASAP7 block (`ime`) at 1105.92 MHz with eight SRAM macros. The specification
 is in doc/spec.rst and doc/interface.rst.
 
-![Placement of run main_eco, cells colored by unit](doc/images/placement.png)
+![Placement of run main_eco1, cells colored by unit](doc/images/placement.png)
 
-![Signal routing of run main_eco on M2 to M7](doc/images/routing.png)
+![Signal routing of run main_eco1 on M2 to M7](doc/images/routing.png)
 
-Both pictures are drawn by `make pictures RUN=main_eco` (scripts/picture.py) from the final database of
-release 1.1's run `main_eco`. The placement shows each macro outlined and named, the standard cells colored by unit and the pins
+Both pictures are drawn by `make pictures RUN=main_eco1` (scripts/picture.py) from the final database of
+release 1.2's run `main_eco1`. The placement shows each macro outlined and named, the standard cells colored by unit and the pins
 by edge, and the routing shows the signal wires by layer.
 
 The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The RTL was frozen at commit
 a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
 (21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Release 1.1** (commit 545a26f) is the signed-off release. Its run `main_eco` was built by the plain
+**Release 1.2** (commit "Release 1.2", flow of 911a6dd) is the signed-off release. It is release 1.1's layout with ECO 1:
+ERRORS[31:16] counts the beats whose add into their covariance set clamped, and nothing else at the ports and
+registers changes. The ECO keeps release 1.1's RTL and scripts, so that `make` still builds release 1.1's
+database. The RTL, model and bench changes are patches in eco/ that make applies to a copy under build/eco1/src,
+and eco/eco1.tcl makes the change on release 1.1's final database, which gives run `main_eco1`. In a clean
+clone with an empty build folder, `make signoff SIGNOFF_ARGS=--record` built release 1.1's database and signed
+it off under signoff/ime.toml (SIGNOFF PASS, 28 checks), and its ECO 1 half (`make eco1` and
+`make signoff-eco1 SIGNOFF_ARGS=--record`) applied ECO 1 with the flow of commit 911a6dd and signed off
+`main_eco1` under signoff/ime_eco1.toml (SIGNOFF PASS, 29 checks, goals 11 of 11). Every project script passed
+on both databases, though the two halves ran as separate commands (see What was run). `signoff run signoff/ime_eco1.toml --release` on the same run ended SIGNOFF PASS with 30 checks and nothing open.
+`make handoff` wrote the views of `main_eco1` and passed both of its checks. The run record "Release 1.2: ECO 1,
+a count of clamped accumulator adds" gives the steps, the tool's lines and the figures.
+
+**Release 1.1** (commit 545a26f) was signed off before it. Its run `main_eco` was built by the plain
 `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build folder, with the flow of commit
 1bdb02d (the clone started at 0eb588b, see What was run), and ended SIGNOFF PASS with 28 checks passed and none
 failed in both modes at both corners, the goals of 9,900 um2 of cell area and 37.5 mW of power met. Every
@@ -38,10 +51,34 @@ shift paths get their own hold margins, and SLVT cells with setup slack become L
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | 18.2% | `git checkout 3b27063`, then `make signoff` |
 | 1.1 | 545a26f (flow 1bdb02d) | +6.5 ps | +3.2 ps | 37.15 mW | 9,792 um2 | 1,486 | 1.9% | `git checkout 545a26f`, then `make signoff` |
+| 1.2 | commit "Release 1.2", flow of 911a6dd | +12.5 ps | +10.0 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout 911a6dd`, then `make signoff` (builds 1.1, then 1.2) |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
-8 threads. Both rows come from sign-off of each release's run `main_eco`, with the hold buffers and the SLVT
-share from scripts/targets.sh.
+8 threads for release 1.1 and about 3.5 hours for both. The rows of 1.0 and 1.1 come from sign-off of each release's
+run `main_eco`, the row of 1.2 from sign-off of `main_eco1`, with the hold buffers and the SLVT share from
+scripts/targets.sh. At commit 911a6dd, `make signoff` builds release 1.1 as its first half, and its
+run `main_eco` equals release 1.1's byte for byte.
+
+### ECO 1, 1.1 against 1.2
+
+| Figure | Release 1.1 `main_eco` | Release 1.2 `main_eco1` | Source |
+|---|---|---|---|
+| Cells added, removed, resized, moved | | 265, 0, 13, 0 | signoff frozen |
+| Nets routed again | | 550 | signoff frozen |
+| Flip-flops | 8,761 | 8,810 | signoff size |
+| Setup slack at SS, func | +6.5 ps | +12.5 ps | signoff slack |
+| Hold slack at FF, SS and TT, func | +3.2 ps, +24.9 ps, +11.8 ps | +10.0 ps, +29.4 ps, +17.2 ps | signoff slack |
+| Accumulate loop slack at SS | +107.5 ps | +109.9 ps | the ECO session, sign-off's extraction of each |
+| Workload power (estimate) | 37.15 mW | 37.17 mW | signoff power |
+| Standard-cell area | 9,792 um2 | 9,830 um2 | signoff goals |
+| Wire length | 339,691 um | 342,533 um | signoff routing |
+| Static IR drop, worst rail | 2.63% | 2.63% | signoff ir |
+| Hold buffers, SLVT share | 1,486, 1.9% | 1,505, 1.9% (1,376 cells) | scripts/targets.sh |
+| `clk` register skew, macro clock pins after the mean at SS | 37.3 ps, 43.3 to 71.8 ps (28.6 apart) | 37.5 ps, 43.5 to 71.8 ps (28.4 apart) | scripts/targets.sh |
+
+ECO 1 added 245 cells of its own (49 scan flip-flops), 19 hold buffers and one repeater, against a bound of
+352 (the specification's ECO 1). Its session read +12.46 ps of setup and +10.03 ps of hold after its route and
+12 SLVT swaps, the same as sign-off.
 
 ### Recovery, 1.0 against 1.1
 
@@ -58,25 +95,26 @@ share from scripts/targets.sh.
 
 ## Targets and results
 
-Every figure comes from release 1.1's run `main_eco` (flow of commit 1bdb02d, built by the plain `make signoff`
-in a clean clone) and the sign-off command on it, except where another source is named. The run record
-"Release 1.1" in runs/ describes it.
+Every figure comes from release 1.2's run `main_eco1` (What was run) and the sign-off command on it under
+signoff/ime_eco1.toml, which runs the bench, coverage and mutants on the patched copy, except where another
+source is named. The run record "Release 1.2: ECO 1, a count of clamped accumulator adds" in runs/ describes it,
+and "Release 1.1" the figures of release 1.1.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | REs per cycle, workload | at least 1.0 | 1.0101 | bench, `+test=workload` |
 | Cycles per SINR pair | at most 8.0 | 8.0 | bench, `+test=workload` |
-| Bit-exact against the model | all runs | 12 of 12 runs pass | signoff bench |
+| Bit-exact against the model | all runs | 12 of 12 runs pass, ERRORS[31:16] exact | signoff bench |
 | Unit clock gates closed when idle | all | 26 of 26 gates closed in the idle stretch of 11 runs | `make gates` |
-| Line and branch coverage | 90% | 99.29% of lines, 98.07% of branches | signoff coverage |
+| Line and branch coverage | 90% | 99.29% of lines, 98.09% of branches | signoff coverage |
 | Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 (survivors listed below) | signoff mutants |
-| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0 | +6.5 ps | signoff slack |
-| Hold at SS, TT and FF | slack at least 0 | +3.2 ps at FF (+24.9 ps at SS, +11.8 ps at TT) | signoff slack |
+| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0, and at least release 1.1's +6.5 ps | +12.5 ps | signoff slack, goals |
+| Hold at SS, TT and FF | slack at least 0, and at least release 1.1's +3.2 ps | +10.0 ps at FF (+29.4 ps at SS, +17.2 ps at TT) | signoff slack, goals |
 | Slew, capacitance | Liberty limits | no pin over | signoff electrical |
-| Clock slew | at most 60 ps at TT | 22.6 ps | signoff clocks |
-| `clk` register skew at SS | at most 50 ps | 37.3 ps (320.2 to 357.5 ps) | scripts/targets.sh |
-| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 43.3 to 71.8 ps, 28.6 ps apart | scripts/targets.sh |
-| Cells | at most 100,000 | 71,444 at synthesis | signoff size |
+| Clock slew | at most 60 ps at TT | 22.9 ps | signoff clocks |
+| `clk` register skew at SS | at most 50 ps | 37.5 ps (320.5 to 358.0 ps) | scripts/targets.sh |
+| `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 43.5 to 71.8 ps, 28.4 ps apart | scripts/targets.sh |
+| Cells | at most 100,000 | 71,349 at synthesis of the patched copy | signoff size |
 | Die | at most 21,947 um2 | 21,947 um2 (181.44 x 120.96 um) | signoff goals |
 | SLVT share | at most 35% | 1.9% | scripts/targets.sh |
 | Starting utilization | 56% | 56.1% | scripts/targets.sh |
@@ -84,9 +122,9 @@ in a clean clone) and the sign-off command on it, except where another source is
 | Equivalence, crossings, constraints, exceptions | pass | pass | signoff |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | LVS and routing | clean | pass | signoff lvs, routing |
-| Power at the workload (estimate, 2.5 mW a macro) | at most 37.5 mW (goal of release 1.1) | 37.15 mW (21.06 mW in the macros) | signoff power, goals |
-| Standard-cell area | at most 9,900 um2 (goal of release 1.1) | 9,792 um2 | signoff goals |
-| Hold buffers in the final netlist | at most 2,000 | 1,486 | scripts/targets.sh |
+| Power at the workload (estimate, 2.5 mW a macro) | at most 37.5 mW (goal of release 1.1, kept) | 37.17 mW (21.06 mW in the macros) | signoff power, goals |
+| Standard-cell area | at most 9,900 um2 (goal of release 1.1, kept) | 9,830 um2 | signoff goals |
+| Hold buffers in the final netlist | at most 2,000 | 1,505 | scripts/targets.sh |
 | Static IR drop (estimate, 2.5 mW a macro) | at most 3% per rail | 2.63% VSS, 1.77% VDD | signoff ir |
 | Scan shift through every chain | all chains | 8 of 8 chains pass | scripts/scan_shift.sh |
 | No unknown control output after reset | none | none | scripts/xcheck.sh |
@@ -104,8 +142,23 @@ The RTL was frozen at a067131. These changes followed:
 |---|---|---|
 | 0fd02d1 | With one lane the accumulate stage holds the first RE's products until the second's arrive and writes the set once a beat | the one-lane RTL clamped each RE on its own, where the specification clamps a beat's sum once; the saturation run's new beats of opposite signs fail on a067131 |
 | 64a4227 | `ime_sinr`, `ime_gold`, `ime_residual` and `ime_cov_lane` each sit behind their own `ime_clock_gate`, opened by their valid or busy state and the synchronized reset; records and cycle counts are unchanged | review finding: the specification's Clock gating and the requirement of clock gating throughout; about 2,500 of the 3,147 ungated compute register clock pins sat in these four units |
+| eco/ (release 1.2) | ECO 1: ERRORS[31:16] counts the beats whose add into their set clamped, as patches in eco/ applied to a copy of the frozen RTL, model and bench, and a script on release 1.1's database | a late change of the interface; release 1.1's RTL and scripts stay as they are, so that `make` builds its database |
 
 ## Known weaknesses
+
+- Release 1.2's `make signoff` did not run in one piece at the release commit. Its release-1.1 half last ran at
+  9860239 and its ECO 1 half at 911a6dd, in the same clone (What was run).
+- ECO 1 takes the clamp from eight nets of release 1.1's netlist that eco/clamp_nets.py picks by simulation
+  (8,192 vectors, every one agreeing). Sign-off's `equiv` proves the result, but a rebuild whose netlist
+  differs would need the script to find its nets again, and it stops if it finds none.
+- No sign-off mutant of the draw lands in ECO 1's logic. Faults planted by hand in a scratch copy were each
+  caught by a run, which is not a project check.
+- ECO 1's compute chains are no longer within one flip-flop of each other: 1,156 to 1,173 flip-flops, against
+  1,156 or 1,157 in release 1.1 (the specification's Scan).
+- ECO 1's session times the routed block with its own extraction, which reorders the wires of the database in
+  memory. The stage writes the routed database before extracting and applies its Vt swaps to a copy, so the
+  released database never holds the reordered wires. A script that extracts before it writes would lose the
+  router's patch rectangles, as a trial did.
 
 - The register skew of `clk` meets its 50 ps with 12.7 ps to spare. Most registers now sit behind unit
   gates, so only 584 stay on the ungated tree, which is sparse. Its synchronizers in `u_cdc` and
@@ -192,6 +245,22 @@ testbench, which also runs on the netlists. It fails a run in which any of 26 cl
 and the two status gates are left out, since the status is sent continuously.
 
 ## What was run
+
+Release 1.2 was built in a clean clone with an empty build folder, at 8 threads throughout. The plain
+`make signoff` started there at commit c19e5c0, which builds release 1.1, and stopped (by hand, at the end of
+release 1.1's ECO round) before its sign-off. Its databases of `main` and `main_eco` equalled the earlier release
+clones' byte for byte (6_final.odb of each). The clone was then brought to commit cf0063c, and
+`make signoff SIGNOFF_ARGS=--record` signed off release 1.1 (SIGNOFF PASS, 28 checks, and every project script)
+and ran ECO 1. The ECO's route was changed at 9860239 and the run started again from `make signoff`: release 1.1
+signed off again (SIGNOFF PASS, 28 checks, every project script passed), and ECO 1's sign-off failed LVS (the run
+record gives the cause). At commit 911a6dd, which changes only eco/eco1.tcl, `make eco1` and
+`make signoff-eco1 SIGNOFF_ARGS=--record` ran ECO 1's half of `make signoff` again in the same clone:
+ECO 1's sign-off ended SIGNOFF PASS with 29 checks and the goals (11 of 11), and scripts/xcheck.sh,
+scripts/scan_shift.sh, scripts/targets.sh, scripts/exceptions.sh, the patched copy's clock gate bench,
+scripts/check_floorplan.tcl (84 passed, 0 failed) and eco/count_hold.sh passed on it. `signoff run signoff/ime_eco1.toml --release` on the same run ended SIGNOFF PASS with 30 checks, the record check passing against runs/signoff.csv.
+`make handoff` wrote its views, and scripts/handoff_check.py (0 failed) and scripts/model_check.sh (every model
+within 0.05 ps of flat timing at SS and at FF) passed on them. The plain `make signoff` has therefore not run in one piece at the release commit, and release
+1.1's half of it last ran at 9860239, whose sources for it equal the release commit's.
 
 Release 1.1 was built in a clean clone with an empty build folder. `make eco_spef RUN=main` started there at
 commit 0eb588b. While run `main` was routed, commit 1bdb02d, which changes only flow/eco.tcl, was pulled into
