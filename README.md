@@ -54,7 +54,7 @@ shift paths get their own hold margins, and SLVT cells with setup slack become L
 | 1.2 | commit d2f2abb, flow of 911a6dd | +12.5 ps | +10.0 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout d2f2abb`, then `make signoff` (builds 1.1, then 1.2) |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
-8 threads for release 1.1 and about 3.5 hours for both. The rows of 1.0 and 1.1 come from sign-off of each release's
+8 threads for release 1.1 and about 3.7 hours for both. The rows of 1.0 and 1.1 come from sign-off of each release's
 run `main_eco`, the row of 1.2 from sign-off of `main_eco1`, with the hold buffers and the SLVT share from
 scripts/targets.sh. At commit 911a6dd, `make signoff` builds release 1.1 as its first half, and its
 run `main_eco` equals release 1.1's byte for byte.
@@ -196,6 +196,8 @@ The RTL was frozen at a067131. These changes followed:
 - Timing on paths through the macros rests on the macros' typical-only views, and macro power on the stated
   2.5 mW per macro, so every power and IR figure is an estimate. The VSS rail has 42 feed points against 54 on
   VDD under the assumed bumps, and its drop peaks in the north-west corner, far from any VSS bump.
+- The driver probe of the hand-off models (below) was not repeated on release 1.2's views. Their model check
+  against flat timing was, within 0.05 ps at SS and at FF.
 - The hand-off models are measured with the drivers and loads of the port budgets. With a stronger driver on
   every input, they read up to 10.6 ps more output hold slack than flat timing at SS in release 1.1 (11.2 ps
   in release 1.0, run record "Timing models against flat timing"). No parent design has timed the block from them.
