@@ -261,9 +261,11 @@ release 1.1's extracted wires, and the route moved only the nets that it changed
 Not done or unchecked
 ---------------------
 
-* ``make signoff`` did not run in one piece at the release commit. Release 1.1's half last ran at 9860239, whose
-  sources for it equal the release commit's, and ECO 1's half at 911a6dd, in the same clone (README, What was
-  run).
+* The databases were built by two halves of ``make signoff`` (release 1.1's at 9860239, ECO 1's at 911a6dd) in
+  one clone that started with an empty build folder. The plain ``make signoff`` then ran in one piece at 68efa56
+  on those stages, which its stamps found up to date, and ended with SIGNOFF PASS for ``ime`` (29 checks) and
+  ``ime_eco1`` (30 checks) and every project script passing. No clone ran it from an empty build folder at the
+  release commit.
 * eco/clamp_nets.py rests on simulation, and only sign-off's ``equiv`` proves the nets it picks. A netlist of
   another rebuild would need them found again.
 * No sign-off mutant landed in ECO 1's logic. The faults planted by hand are not a project check.

@@ -146,8 +146,10 @@ The RTL was frozen at a067131. These changes followed:
 
 ## Known weaknesses
 
-- Release 1.2's `make signoff` did not run in one piece at the release commit. Its release-1.1 half last ran at
-  9860239 and its ECO 1 half at 911a6dd, in the same clone (What was run).
+- Release 1.2's signed-off databases were built by two halves of `make signoff` (release 1.1's at 9860239, ECO
+  1's at 911a6dd) in one clone that started with an empty build folder. The plain `make signoff` then ran in
+  one piece at 68efa56 on those built stages, and passed, but no clone has run it from an empty build folder at
+  the release commit (What was run).
 - ECO 1 takes the clamp from eight nets of release 1.1's netlist that eco/clamp_nets.py picks by simulation
   (8,192 vectors, every one agreeing). Sign-off's `equiv` proves the result, but a rebuild whose netlist
   differs would need the script to find its nets again, and it stops if it finds none.
@@ -262,7 +264,10 @@ scripts/scan_shift.sh, scripts/targets.sh, scripts/exceptions.sh, the patched co
 scripts/check_floorplan.tcl (84 passed, 0 failed) and eco/count_hold.sh passed on it. `signoff run signoff/ime_eco1.toml --release` on the same run ended SIGNOFF PASS with 30 checks, the record check passing against runs/signoff.csv.
 `make handoff` wrote its views, and scripts/handoff_check.py (0 failed) and scripts/model_check.sh (every model
 within 0.05 ps of flat timing at SS and at FF) passed on them. The plain `make signoff` has therefore not run in one piece at the release commit, and release
-1.1's half of it last ran at 9860239, whose sources for it equal the release commit's.
+1.1's half of it last ran at 9860239, whose sources for it equal the release commit's. Then, at 68efa56, whose
+build inputs equal d2f2abb's, the plain `make signoff` ran in one piece in the same clone: its stages were up to
+date by their stamps, release 1.1 ended SIGNOFF PASS with 29 checks (the record check passing), ECO 1's
+`main_eco1` SIGNOFF PASS with 30 checks (the record check passing), and every project script passed on both.
 
 Release 1.1 was built in a clean clone with an empty build folder. `make eco_spef RUN=main` started there at
 commit 0eb588b. While run `main` was routed, commit 1bdb02d, which changes only flow/eco.tcl, was pulled into
