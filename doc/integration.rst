@@ -106,11 +106,12 @@ clock gates and moved the arrivals by at most 1.7 ps (the latest ``cfg_clk`` pin
      - 240.5 to 251.0, mean 245.1
      - 132.2 to 143.2, mean 136.7
 
-The macro clock pins of ``clk`` arrive 30 to 80 ps after the registers' mean by design. Each reset is
-synchronized in its own domain by two flip-flops, and either domain can be reset alone. The
-interface specification, section Resets, gives the edges at which the ready, valid and acknowledge outputs are 0
-around a reset. In ``shift`` both clocks run at 10 ns and ``test_mode`` passes each reset port straight to its
-domain.
+The macro clock pins of ``clk`` arrive 30 to 80 ps after the registers' mean by design. Each reset is synchronized
+in its own domain by two flip-flops, and either domain can be reset alone. You may stop either clock, low and
+without a short pulse, outside its domain's reset. The block then waits, and the status bound counts from when both
+clocks run again. The interface specification, section Resets, gives the edges at which the ready, valid and
+acknowledge outputs are 0 around a reset. In ``shift`` both clocks run at 10 ns and ``test_mode`` passes each reset
+port straight to its domain.
 
 
 Port budgets

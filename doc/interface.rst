@@ -201,7 +201,8 @@ Beat acceptance
 takes each beat and sorts it by the first rule that applies.
 
 1. Mismatch. The carrier differs from the set's carrier, or the burst number differs from the set's burst
-   number. The beat is dropped and counted in DROPS[15:0], and its end of burst does nothing.
+   number. The beat is dropped and counted in DROPS[15:0], and its end of burst does nothing, except that
+   ``re_ready`` stays 0 until the beat is sorted.
 2. Protocol error. The carrier and burst number match, and one of these holds:
 
    * The PRB is not below N_RB of the carrier.
@@ -331,7 +332,7 @@ burst number are taken from its ``ce_first`` write, and the values on later writ
    * - READY
      - The 16 serving-line reads and the sequence preparation are both done
      - 0
-     - 1, except while a beat waits or the burst drains
+     - 1, except while a beat waits, while a beat with end of burst is sorted, or while the burst drains
 
 In each state the writes act as follows.
 
@@ -373,10 +374,11 @@ Reports
    * - [31:28]
      - Burst number of the set
 
-Records leave in the order in which their snapshots closed. Each snapshot gives a pair, port 0 and then port 1.
-The second record of a pair is presented in the cycle after the first is taken, with ``rpt_valid`` held high
-between them, and no other record comes between them. The report queue holds 256 records. When ``rpt_ready``
-stays low the queue fills, the filter stops issuing, and the input stops taking beats. No record is lost.
+Records leave in the order in which their snapshots closed. Each snapshot gives a pair, port 0 and then port 1. The
+second record of a pair is presented in the cycle after the first is taken, with ``rpt_valid`` held high between
+them, and no other record comes between them. The report queue holds 256 records. Besides the 128 pairs of the
+queue, the output registers hold at most one pair. When ``rpt_ready`` stays low the queue fills, the filter stops
+issuing, and the input stops taking beats. No record is lost.
 
 
 Register port
@@ -433,8 +435,8 @@ and read-only registers ignore writes.
    * - 0x014 + 8c + p
      - PROC c, p
      - RW
-     - [8:0] N_ID^CSI, [12:9] first NZP symbol l_nzp, [15:13] filter coefficient k, [19:16] shift, [23:20]
-       shift for the last subband
+     - [8:0] N_ID^CSI, [12:9] first NZP symbol l_nzp (0 to 12), [15:13] filter coefficient k, [19:16] shift,
+       [23:20] shift for the last subband
 
 Here c is the carrier (0 to 3) and p the process (0 to 3). Every register resets to 0 except ID, and unused bits
 of the RW registers read 0. A carrier with N_RB = 0 treats every beat as a protocol error, so you program a
@@ -442,18 +444,20 @@ carrier before its first set. The counters saturate at 0xFFFF, are cleared only 
 cleared by a read. A configuration reset clears only their copies, as given below.
 
 STATUS[4] and STATUS[11] live in the configuration domain and are current. The rest of STATUS, DROPS and ERRORS
-live in the compute domain and reach the configuration domain through a status handshake that runs all the time.
-A read returns the last completed copy. A count that changes reaches the copy within two rounds of the status
-handshake, at most 9 ``cfg_clk`` and 6 ``clk`` periods (42 ns) after its change when every synchronizer takes
-its input at the first edge, and a read whose acknowledge rises at a later ``cfg_clk`` edge returns it. After
-traffic stops, wait 20 ``cfg_clk`` cycles before you read the final counts.
+live in the compute domain and reach the configuration domain through a status handshake that runs all the time. A
+read returns the last completed copy. A count that changes reaches the copy within two rounds of the status
+handshake, at most 9 ``cfg_clk`` and 6 ``clk`` periods (42 ns) after its change, or after ``cfg_rst_n`` rises if
+that is later, when every synchronizer takes its input at the first edge, and a read whose acknowledge rises at a
+later ``cfg_clk`` edge returns it. After traffic stops, wait 20 ``cfg_clk`` cycles before you read the final
+counts.
 
 Every field of one copy is taken from the compute domain at the same edge, but the counts are made at different
-stages of the pipeline. ERRORS[15:0] counts a beat in its first cycle at the input, and ERRORS[31:16] counts a
-clamped beat when its add is made, some cycles later (Clamped adds). A copy taken while beats are in flight can
-therefore hold an error count that already includes a beat and a clamp count that does not yet include an
-earlier one, so the two fields of one read can describe different beats. Compare them only once traffic has
-stopped and the 20 cycles have passed.
+stages of the pipeline. DROPS[15:0] counts a dropped beat that finds the input register free, and DROPS[31:16] a
+discarded estimate write, at the 1st ``clk`` edge after the port takes it. ERRORS[15:0] counts a beat in its first
+cycle at the input, and ERRORS[31:16] counts a clamped beat when its add is made, some cycles later (Clamped adds).
+A copy taken while beats are in flight can therefore hold an error count that already includes a beat and a clamp
+count that does not yet include an earlier one, so the two fields of one read can describe different beats. Compare
+them only once traffic has stopped and the 20 cycles have passed.
 
 
 Shadow copy
@@ -485,17 +489,20 @@ Commands
 A COMMAND write is acknowledged like any other write. The command then passes to the compute domain through its
 own 4-phase handshake, independent of the shadow copy, and works in every buffer state. STATUS[4] is 1 from the
 write until that handshake is back at rest, which is after the compute domain has finished the command. Both
-command bits may be set in one write, and the command finishes when both actions are done.
+command bits may be set in one write, and the command finishes when both actions are done. A write with neither
+bit set runs the handshake like any command and does nothing else.
 
 Release (bit 0) acts only in SEALED or READY, and does nothing in OPEN or FILLING. The block stops taking beats.
 Beats already taken pass through the pipeline, and the sets that they close are filtered and reported, as is every
 snapshot taken before the release. When the last of those beats has reached the accumulator, every open set is
-discarded without a snapshot. The block then waits
-for the SINR stage's last serving read and opens the buffer.
+discarded without a snapshot. The block then waits for the SINR stage's last serving read and opens the buffer. A
+release acts on the buffer state of the 4th ``clk`` cycle after ``cfg_ack`` rises, when every synchronizer takes
+its input at the first edge.
 
 Filter restart (bit 4 + c) clears the 56 valid bits of carrier c. The clear takes effect in a cycle in which no
 filter read-modify-write is in flight, between two filter issues. Every snapshot issued before it used the old
 history. Every snapshot of carrier c issued after it starts a fresh history, and its records have first set.
+Several restart bits in one write clear their carriers in the same cycle.
 
 
 Resets
@@ -528,7 +535,8 @@ through. Every flip-flop takes its reset through its data input, so in scan test
    * - After reset
      - The buffer is OPEN. The compute domain requests one fresh shadow copy whatever the pending bit says,
        and ``ce_ready`` stays 0 until that copy is done, so the shadow equals the registers before a set can
-       start. Estimate writes are then discarded until a ``ce_first`` write.
+       start. Estimate writes are then discarded until a ``ce_first`` write. STATUS[6:5] and STATUS[10:7]
+       read 0 until a set starts.
      - The compute domain keeps running with its shadow. The next copy brings the reset values, so you
        program the registers again before the next set. The copied fields of STATUS, DROPS and ERRORS read 0
        until the next status copy completes, and then read the counts again, which the configuration reset does not
@@ -574,7 +582,7 @@ Where requests meet
    * - COMMAND write during a command
      - Held until STATUS[4] returns to 0, then performed.
    * - Register write near the first estimate write of a set
-     - If the write is acknowledged less than about 3 ``clk`` + 2 ``cfg_clk`` cycles (10.9 ns) before the set's
+     - If the write is acknowledged less than 3 ``clk`` + 2 ``cfg_clk`` cycles (10.9 ns) before the set's
        first write is accepted, the order is free, and the set uses the configuration with or without that
        write. A write acknowledged earlier reaches the set. A write acknowledged after the set's first write
        reaches the next set.
@@ -635,8 +643,9 @@ Where requests meet
      - The handshake completes through its 4-phase protocol. A command already seen by the compute domain is
        performed. STATUS[4] stays 1, and a new COMMAND write is held, until the handshake is back at rest.
    * - Configuration reset during a status copy
-     - The handshake completes through its 4-phase protocol, and the copied fields read 0 until the next copy
-       completes. That copy brings the counts as they stand in the compute domain, including ERRORS[31:16].
+     - The handshake completes through its 4-phase protocol. The copied fields read 0 until that copy completes.
+       That copy can hold values from before the reset, and the copy after it holds the counts as they stand in
+       the compute domain, including ERRORS[31:16].
    * - Configuration reset during a ``cfg_`` transfer
      - ``cfg_ack`` falls. A write that was acknowledged before the reset is lost with the registers. A request
        still held after the reset is served again.
