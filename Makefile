@@ -109,12 +109,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # Hand-off views for the modem top
-# They are written from the final database of the run's ECO 1, the run that make signoff signs off last, as it
-# stands, so that an edit elsewhere does not start the flow again. RUN=main_eco names release 1.1's database
-# instead. The released run main_eco1 writes to build/handoff, any other to a folder of its own.
+# They are written from the final database of the run's ECO 2, the run that make signoff signs off, as it
+# stands, so that an edit elsewhere does not start the flow again. RUN=main_eco or RUN=main_eco1 names release
+# 1.1's or 1.2's database instead. The released run main_eco2 writes to build/handoff, any other to a folder of
+# its own.
 .PHONY: handoff
-HANDOFF_RUN := $(if $(filter %_eco %_eco1,$(RUN)),$(RUN),$(RUN)_eco1)
-HANDOFF ?= build/$(if $(filter main_eco1,$(HANDOFF_RUN)),handoff,handoff_$(HANDOFF_RUN))
+HANDOFF_RUN := $(if $(filter %_eco %_eco1 %_eco2,$(RUN)),$(RUN),$(RUN)_eco2)
+HANDOFF ?= build/$(if $(filter main_eco2,$(HANDOFF_RUN)),handoff,handoff_$(HANDOFF_RUN))
 FINAL := $(CURDIR)/build/flow/$(HANDOFF_RUN)/results/asap7/ime/base/6_final
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/ime,.gds .lef .v _ss.lib _ff.lib _ss_min.lib _ff_min.lib _ss.spef _ff.spef _func.sdc _power.txt)
 VIEW_SESSION = IME_FINAL=$(FINAL) IME_HANDOFF=$(abspath $(HANDOFF)) FLOW_HOME=$(FLOW_HOME) \
@@ -128,11 +129,11 @@ handoff: $(HANDOFF_VIEWS) $(VIEWS)
 	exit $$status
 
 $(FINAL).odb:
-	@echo "handoff: no final database $@, run make signoff RUN=$(patsubst %_eco,%,$(patsubst %_eco1,%,$(HANDOFF_RUN))) first"; exit 1
+	@echo "handoff: no final database $@, run make signoff RUN=$(patsubst %_eco,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(HANDOFF_RUN)))) first"; exit 1
 
 # Refuse a layout older than the database, which an edit of 6_final.odb after make gds leaves behind
 $(HANDOFF)/ime.gds: $(FINAL).odb
-	@test $(FINAL).gds -nt $(FINAL).odb || { echo "handoff: $(FINAL).gds is older than its database, run make signoff RUN=$(patsubst %_eco,%,$(patsubst %_eco1,%,$(HANDOFF_RUN)))"; exit 1; }
+	@test $(FINAL).gds -nt $(FINAL).odb || { echo "handoff: $(FINAL).gds is older than its database, run make signoff RUN=$(patsubst %_eco,%,$(patsubst %_eco1,%,$(patsubst %_eco2,%,$(HANDOFF_RUN))))"; exit 1; }
 	@mkdir -p $(@D)
 	cp $(FINAL).gds $@
 	@echo "handoff: wrote $@"
@@ -189,19 +190,20 @@ $(ECO_RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(ECO_SPEF)/slow.spef $(STAMP
 	$(ORFS_ECO) do-gds
 
 # Sign-off from a clean checkout
-# make signoff builds the run to GDS, extracts it with sign-off's rules, runs the ECO round on it, and signs off
-# the ECO run with the project's scripts, which is release 1.1. It then applies ECO 1 to that database and
-# signs off the result with its own configuration, which is release 1.2. Every stage runs at SIGNOFF_CORES threads whatever NUM_CORES says,
-# because the placer, the tree builder and the router give the same result again only at the same count.
-# make final is another name for it.
+# make signoff builds the run to GDS, extracts it with sign-off's rules and runs the ECO round on it (release
+# 1.1's layout), applies ECO 1 to that database (release 1.2's) and ECO 2 to the result, and signs off ECO 2's
+# layout with its own configuration and the project's scripts, which is release 1.3. Releases 1.1 and 1.2 were
+# signed off by make signoff-run RUN=main_eco and make signoff-eco1, at the commits that the README names. Every
+# stage runs at SIGNOFF_CORES threads whatever NUM_CORES says, because the placer, the tree builder and the
+# router give the same result again only at the same count. make final is another name for it.
 SIGNOFF_CORES := 8
 
 .PHONY: final signoff-run
 signoff final:
 	$(MAKE) eco RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) signoff-run RUN=$(RUN)_eco NUM_CORES=$(SIGNOFF_CORES)
 	$(MAKE) eco1 RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) signoff-eco1 RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) eco2 RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) signoff-eco2 RUN=$(RUN) NUM_CORES=$(SIGNOFF_CORES)
 
 # Sign-off of one run as it stands
 # The project's own scripts run after the command whatever it found, and the recipe fails if any of them
@@ -245,7 +247,7 @@ check-targets: $(VIEWS)
 ci: $(VIEWS)
 	signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) gates
-	$(MAKE) ci-eco1
+	$(MAKE) ci-eco2
 	$(MAKE) global_place
 	$(MAKE) early
 	$(MAKE) check
@@ -349,3 +351,97 @@ ci-eco1: $(ECO1)/design.json $(VIEWS)
 	signoff run signoff/ime_eco1.toml --only lock,design,bench,mutants -j 8
 	cd $(ECO1_SRC) && IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh
 	eco/count_hold.sh
+
+# ECO 2: re_ready falls with a release request
+# The patched copy under build/eco2/src takes ECO 1's patches and then ECO 2's, and has its own synthesis with
+# the frozen flow's settings. Sign-off reads it through build/eco2/design.json.
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(ECO1_PATCHES) eco2/rtl.patch eco2/tb.patch
+ECO2_STAMPS := $(ECO2)/stamps
+SOURCES_eco2_src := $(ECO2_PATCHES) eco/design.py $(RTL) $(wildcard model/*.py) $(wildcard tb/*.sv tb/*.sh tb/models/*) \
+	design.json $(SDC) $(wildcard flow/*.mk flow/*.tcl)
+
+$(ECO2_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(SOURCES_$*); echo 'settings: $(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: sources of $* changed"; fi
+
+.PHONY: eco2-src
+eco2-src: $(ECO2)/design.json
+
+$(ECO2)/design.json: $(ECO2_STAMPS)/eco2_src.sha
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl model tb constraints flow design.json $(ECO2_SRC)/
+	ln -s $(CURDIR)/tests $(ECO2_SRC)/tests
+	for patch in $(ECO2_PATCHES); do echo "eco2: applying $$patch"; patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	$${PYTHON_EXE:-python3} eco/design.py $(ECO2_SRC)/design.json $(ECO2_SRC) > $@
+
+# Synthesis of the patched copy
+ECO2_SYNTH_WORK := $(CURDIR)/build/flow/eco2_synth
+ECO2_SYNTH := $(ECO2_SYNTH_WORK)/results/asap7/ime/base/1_2_yosys.v
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH)
+
+$(ECO2_SYNTH): $(ECO2)/design.json
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(ECO2_SRC)/flow/config.mk \
+		WORK_HOME=$(ECO2_SYNTH_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' do-yosys-canonicalize do-yosys
+
+# ECO 2 on release 1.2's final database
+# The stage reads the final database of run $(RUN)_eco1 with sign-off's SPEF of it, adds the gate ahead of the
+# ready flip-flop, and writes the changed layout as run $(RUN)_eco2, which it then finishes to GDS. Sign-off
+# reads that run through signoff/ime_eco2.toml.
+ECO2_RUN := $(RUN)_eco2
+ECO2_WORK := $(CURDIR)/build/flow/$(ECO2_RUN)
+ECO2_RESULTS := $(ECO2_WORK)/results/asap7/ime/base
+ECO2_SPEF := build/checks/parasitics_$(ECO1_RUN)
+ORFS_ECO2 = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO2_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+SOURCES_eco2 := eco2/eco2.tcl $(LIBRARY)
+
+# Sign-off's SPEF of release 1.2's final database
+$(ECO2_SPEF)/slow.spef: $(ECO1_RESULTS)/6_final.gds $(ECO1)/design.json $(VIEWS)
+	signoff run signoff/ime_eco1.toml -D run=$(ECO1_RUN) -j $(NUM_CORES) --only parasitics --out $(ECO2_SPEF)
+	cp $(ECO2_SPEF)/parasitics/FF.spef $(ECO2_SPEF)/fast.spef
+	cp $(ECO2_SPEF)/parasitics/SS.spef $(ECO2_SPEF)/slow.spef
+
+.PHONY: eco2
+eco2: $(ECO2_RESULTS)/6_final.gds $(ECO2_SYNTH)
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.gds $(ECO2_SPEF)/slow.spef $(ECO2_STAMPS)/eco2.sha
+	rm -rf $(ECO2_WORK)
+	mkdir -p $(ECO2_RESULTS) $(ECO2_WORK)/logs/asap7/ime/base $(ECO2_WORK)/reports/asap7/ime/base
+	cp $(ECO1_RESULTS)/1_synth.sdc $(ECO1_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/2_floorplan.odb $(ECO1_RESULTS)/5_route.sdc $(ECO2_RESULTS)/
+	IME_ECO2_ODB=$(ECO1_RESULTS)/6_final.odb IME_ECO2_SPEF_DIR=$(abspath $(ECO2_SPEF)) IME_ECO2_OUT_DIR=$(ECO2_RESULTS) \
+		$(ORFS_ECO2) run RUN_SCRIPT=$(CURDIR)/eco2/eco2.tcl RUN_LOG_NAME_STEM=5_4_eco2
+	$(ORFS_ECO2) do-finish
+	$(ORFS_ECO2) do-gds
+
+# Sign-off of ECO 2 as it stands
+# As for the earlier releases, the project's scripts run after the command whatever it found. The floorplan
+# check reads the placed database of run $(RUN) and the chains of the ECO's final database. The clock gate
+# bench, which also checks that no beat is taken while the buffer is held for a drain, and the count's hold
+# run in the patched copy.
+.PHONY: signoff-eco2
+signoff-eco2: $(ECO2)/design.json $(VIEWS)
+	status=0; \
+	signoff run signoff/ime_eco2.toml -D run=$(ECO2_RUN) -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	scripts/xcheck.sh $(ECO2_RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift.sh $(ECO2_RESULTS)/6_final.v || status=1; \
+	scripts/targets.sh $(ECO2_RESULTS)/6_final.odb $(ECO2_RESULTS)/2_floorplan.odb build/signoff/ime_eco2/parasitics/SS.spef || status=1; \
+	scripts/exceptions.sh $(ECO2_RESULTS)/6_final.odb || status=1; \
+	(cd $(ECO2_SRC) && IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh) || status=1; \
+	IME_PLACED_ODB=$(RESULTS)/3_3_place_gp.odb IME_CHAINS_ODB=$(ECO2_RESULTS)/6_final.odb \
+		openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	IME_COUNT_SRC=$(ECO2_SRC) eco/count_hold.sh || status=1; \
+	exit $$status
+
+# ECO 2's checks for continuous integration
+# The patched copy's bench, mutants and clock gate bench, and the count's hold at 0xFFFF.
+.PHONY: ci-eco2
+ci-eco2: $(ECO2)/design.json $(VIEWS)
+	signoff run signoff/ime_eco2.toml --only lock,design,bench,mutants -j 8
+	cd $(ECO2_SRC) && IME_BENCH_TOP=ime_gate_tb IME_BENCH_BUILD=build/tb_gates tb/run_bench.sh
+	IME_COUNT_SRC=$(ECO2_SRC) eco/count_hold.sh

@@ -332,7 +332,8 @@ burst number are taken from its ``ce_first`` write, and the values on later writ
    * - READY
      - The 16 serving-line reads and the sequence preparation are both done
      - 0
-     - 1, except while a beat waits, while a beat with end of burst is sorted, or while the burst drains
+     - 1, except while a beat waits, while a beat with end of burst is sorted, while the burst drains, or
+       after a release acts
 
 In each state the writes act as follows.
 
@@ -497,7 +498,8 @@ Beats already taken pass through the pipeline, and the sets that they close are 
 snapshot taken before the release. When the last of those beats has reached the accumulator, every open set is
 discarded without a snapshot. The block then waits for the SINR stage's last serving read and opens the buffer. A
 release acts on the buffer state of the 4th ``clk`` cycle after ``cfg_ack`` rises, when every synchronizer takes
-its input at the first edge.
+its input at the first edge. In READY, ``re_ready`` falls at the edge that ends that cycle, which is the last edge
+at which a beat is taken.
 
 Filter restart (bit 4 + c) clears the 56 valid bits of carrier c. The clear takes effect in a cycle in which no
 filter read-modify-write is in flight, between two filter issues. Every snapshot issued before it used the old
@@ -613,6 +615,10 @@ Where requests meet
      - Beats already taken finish, and the sets that they close are reported, as are the snapshots taken
        before. Every set still open is then discarded, and the buffer opens after the SINR stage's last serving
        read. Later beats of the burst are dropped as mismatches once another set is sealed.
+   * - Beat offered as a release acts
+     - A beat taken at or before the edge at which ``re_ready`` falls passes through the pipeline, and the sets
+       that it closes are reported. A later beat is not taken, and is dropped as a mismatch once another set is
+       sealed.
    * - Release during the drain after an end of burst
      - No set is open, so the release ends with the drain and the buffer opens as it would have.
    * - Release in OPEN or FILLING

@@ -1104,3 +1104,31 @@ adds logic. The repair's part is the 107 hold buffers of release 1.1's ECO round
      - 107
    * - Bound on ``cells_added``
      - 352
+
+ECO 2
+-----
+
+ECO 2 makes ``re_ready`` fall at the edge at which a release request sets ``releasing`` in ``ime_ce_buf``,
+which is one edge earlier than in release 1.2 (commit d2f2abb). The buffer control decides the drain, and
+discards the open sets, only in cycles in which ``ending`` or ``releasing`` is set. ``re_ready`` is 0 in every
+such cycle, so no beat is taken at the edge that ends one of them, and every beat taken earlier is counted busy
+by the input stage before the drain can be decided. After an end of burst ``re_ready`` already stays 0 until the
+end beat is sorted, so only the release needed the change.
+
+As for ECO 1, the RTL change is a patch (eco2/rtl.patch, which adds ``!release_request`` to the next state of
+``re_ready``), applied after ECO 1's patches to a copy under ``build/eco2`` and synthesized with the frozen flow's
+settings. The layout change is a script on the final database of release 1.2's run ``main_eco1``, and it gives
+run ``main_eco2``, signed off under signoff/ime_eco2.toml with the release's limits, a ``[frozen]`` table and its
+own goals.
+
+Where the old next state of ``re_ready`` is 1, the buffer is READY and neither ``ending`` nor ``releasing`` is
+set, so the buffer stays out of OPEN and ``release_request`` equals ``cmd_valid && cmd_release``, two flip-flops
+of ``u_cdc``. The script therefore adds a single OA21 ahead of the D pin of ``u_re_in/re_ready``, with the QN
+outputs of those two flip-flops on A1 and A2 and the old next state on B. The gate is placed beside the flip-flop,
+since the old next state arrives late and the command flip-flops settle early in the cycle. No flip-flop is
+added, so the clock tree keeps its sinks, and no cell of release 1.2 is resized, moved or removed. The four nets
+of the gate are routed again incrementally, with a full detailed route as the fallback.
+
+The bound on ``cells_added`` is 1. The stage stops rather than repair, because the gate's input must keep 8 ps of
+setup and 15 ps of hold on its own, and a repair would change paths that the patch does not touch. The gate
+takes an SLVT master only where the RVT one misses the setup margin.

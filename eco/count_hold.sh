@@ -1,20 +1,22 @@
 #!/usr/bin/env bash
 # Clamp count hold of ECO 1
-# Runs the patched ime_accum of build/eco1/src until the count tops out, and shows that it holds there.
+# Runs the patched ime_accum of build/eco1/src, or of the copy that IME_COUNT_SRC names, until the count tops
+# out, and shows that it holds there.
 # An optional argument names a patch to apply to a copy of the patched RTL first.
 set -u
 cd "$(dirname "$0")/.."
 build=${IME_COUNT_BUILD:-build/eco1_tb_count}
 fault=${1:-}
+src=${IME_COUNT_SRC:-build/eco1/src}
 
 # copy the patched RTL
-if [ ! -f build/eco1/src/rtl/ime_accum.sv ]; then
-  echo "count: no patched copy, run make eco1-src first"
+if [ ! -f "$src/rtl/ime_accum.sv" ]; then
+  echo "count: no patched copy in $src, run make eco1-src or make eco2-src first"
   exit 1
 fi
 rm -rf "$build"
 mkdir -p "$build"
-cp -r build/eco1/src/rtl "$build/rtl"
+cp -r "$src/rtl" "$build/rtl"
 if [ -n "$fault" ]; then
   echo "count: applying $fault"
   patch -s -p1 -d "$build" < "$fault" || exit 1

@@ -1,0 +1,159 @@
+# Khulna-IME ECO 2
+
+namespace eval eco2 {}
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(IME_ECO2_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::env(IME_ROOT) flow scan.tcl]
+
+# Read sign-off's parasitics of release 1.2
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $::env(IME_ECO2_SPEF_DIR) $corner.spef]
+}
+set ::clock_tree_built 1
+read_sdc $::env(IME_ROOT)/constraints/ime.sdc
+
+set ::ime::setup_margin 8.0
+set eco2::hold_margin 15.0
+
+# Report the worst paths and the ready flip-flop's input
+proc eco2::report {label} {
+    sta::delays_invalid
+    puts [format "eco2: %s: setup %.2f ps, hold %.2f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+proc eco2::pin_slack {pin label} {
+    set setup [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    set hold [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
+    if {$setup eq "" || $hold eq ""} {
+        error "eco2: no timed path to $pin"
+    }
+    set setup_slack [get_property $setup slack]
+    set hold_slack [get_property $hold slack]
+    puts [format "eco2: %s: %s setup %.2f ps from %s, hold %.2f ps from %s" $label $pin $setup_slack \
+        [get_full_name [get_property $setup startpoint]] $hold_slack [get_full_name [get_property $hold startpoint]]]
+    return [list $setup_slack $hold_slack]
+}
+
+# Look up an instance that must exist
+# The database keeps the brackets of a flattened name escaped.
+proc eco2::inst {name} {
+    set inst [[ime::block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco2: no instance $name"
+    }
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        error "eco2: $name is a [[$inst getMaster] getName], not a scan flip-flop"
+    }
+    return $inst
+}
+
+set ready [eco2::inst {u_re_in/re_ready$_SDFF_PP0_}]
+set valid [eco2::inst {u_cdc/cmd_valid$_SDFF_PP0_}]
+set release [eco2::inst {u_cdc/cmd_release$_SDFFE_PP0P_}]
+set ready_d {u_re_in/re_ready$_SDFF_PP0_/D}
+eco2::report "release 1.2"
+eco2::pin_slack $ready_d "release 1.2"
+
+# Open the routing for changes
+remove_fillers
+global_route -start_incremental
+
+# Make the logic change
+# The patch adds !release_request to the ready flip-flop's next state. Where the old next state is 1, the buffer
+# is READY with neither ending nor releasing set, so release_request is cmd_valid && cmd_release, and the new next
+# state is OA21(QN of cmd_valid, QN of cmd_release, old next state). The gate goes on the ready flip-flop's place
+# and is legalized beside it, since the old next state arrives late and the command flip-flops settle early.
+set d_iterm [$ready findITerm D]
+set old_d [$d_iterm getNet]
+set gate [odb::dbInst_create [ime::block] [[ord::get_db] findMaster OA21x2_ASAP7_75t_R] u_re_in/eco2_release_hold]
+if {$gate eq "NULL"} {
+    error "eco2: could not create the gate"
+}
+[$gate findITerm A1] connect [[$valid findITerm QN] getNet]
+[$gate findITerm A2] connect [[$release findITerm QN] getNet]
+[$gate findITerm B] connect $old_d
+set new_d [odb::dbNet_create [ime::block] u_re_in/eco2_release_hold_y]
+[$gate findITerm Y] connect $new_d
+$d_iterm disconnect
+$d_iterm connect $new_d
+puts "eco2: [$gate getName] drives the D of [$ready getName] from [$old_d getName],\
+    [[[$valid findITerm QN] getNet] getName] and [[[$release findITerm QN] getNet] getName]"
+
+$gate setLocation {*}[$ready getLocation]
+$gate setPlacementStatus PLACED
+foreach inst [[ime::block] getInsts] {
+    if {$inst ne $gate} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [[ime::block] getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+lassign [$gate getLocation] x y
+puts [format "eco2: %s at %.2f %.2f um" [$gate getName] [ime::microns $x] [ime::microns $y]]
+
+# Time the change
+# The new net has no parasitics until the route, and the others keep sign-off's. A Vt with more speed is taken
+# for setup, and the stage stops on a miss of either margin, since a repair would touch paths that the patch
+# does not.
+eco2::report "after the change"
+lassign [eco2::pin_slack $ready_d "after the change"] setup_slack hold_slack
+if {$setup_slack < $::ime::setup_margin} {
+    $gate swapMaster [[ord::get_db] findMaster OA21x2_ASAP7_75t_SL]
+    lassign [eco2::pin_slack $ready_d "with an SLVT gate"] setup_slack hold_slack
+}
+if {$setup_slack < $::ime::setup_margin || $hold_slack < $eco2::hold_margin} {
+    error "eco2: the ready flip-flop's input misses the margins of $::ime::setup_margin ps of setup or $eco2::hold_margin ps of hold"
+}
+write_db $::env(IME_ECO2_OUT_DIR)/5_1_eco2_change.odb
+
+# Route the gate's nets
+# They lose their wires and are routed again, globally in the incremental window and then in detail. Where the
+# detailed router stops on a pin without an access point (DRT-1231), every signal net loses its wires and the
+# block is routed in detail from the global routes.
+set rerouted {}
+foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend rerouted $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+puts "eco2: routing [llength $rerouted] nets again: [join [lmap net $rerouted {$net getName}] {, }]"
+global_route -end_incremental
+if {[catch {detailed_route -output_drc $::env(IME_ECO2_OUT_DIR)/5_route.drc.rpt} message]} {
+    puts "eco2: the incremental detailed route stopped: $message"
+    foreach net [[ime::block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco2: routing every signal net again in detail"
+    detailed_route -output_drc $::env(IME_ECO2_OUT_DIR)/5_route.drc.rpt
+}
+
+# Fill, connect the supplies and keep the routed database
+# OpenRCX orders every net's wires in place when it extracts, which drops the router's patch rectangles, so the
+# database is written here and the session's extraction only times it.
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(IME_ECO2_OUT_DIR)/5_route.odb
+
+# Time the routed block with a new extraction
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(IME_ECO2_OUT_DIR)/eco2.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(IME_ECO2_OUT_DIR)/eco2.spef
+}
+eco2::report "after the route"
+lassign [eco2::pin_slack $ready_d "after the route"] setup_slack hold_slack
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    error "eco2: the routed block misses timing in this session"
+}
