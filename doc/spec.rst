@@ -1129,6 +1129,7 @@ since the old next state arrives late and the command flip-flops settle early in
 added, so the clock tree keeps its sinks, and no cell of release 1.2 is resized, moved or removed. The four nets
 of the gate are routed again incrementally, with a full detailed route as the fallback.
 
-The bound on ``cells_added`` is 1. The stage stops rather than repair, because the gate's input must keep 8 ps of
-setup and 15 ps of hold on its own, and a repair would change paths that the patch does not touch. The gate
-takes an SLVT master only where the RVT one misses the setup margin.
+The bound on ``cells_added`` is 1. The flip-flop's input must keep the ECO round's margins of 8 ps of setup and
+15 ps of hold, or its slack of release 1.2 where that is less, without a repair, because a repair would change
+paths that the patch does not touch. The gate takes an SLVT master only where the RVT one misses the setup
+margin, and the stage stops on any other miss.

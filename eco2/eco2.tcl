@@ -14,26 +14,27 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(IME_ROOT)/constraints/ime.sdc
 
-set ::ime::setup_margin 8.0
-set eco2::hold_margin 15.0
-
 # Report the worst paths and the ready flip-flop's input
 proc eco2::report {label} {
     sta::delays_invalid
     puts [format "eco2: %s: setup %.2f ps, hold %.2f ps" $label [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# Read each path before the next search, which frees the paths of the one before
 proc eco2::pin_slack {pin label} {
-    set setup [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
-    set hold [lindex [find_timing_paths -to $pin -path_delay min -group_path_count 1] 0]
-    if {$setup eq "" || $hold eq ""} {
-        error "eco2: no timed path to $pin"
+    set result {}
+    set text {}
+    foreach {check delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay $delay -group_path_count 1] 0]
+        if {$path eq ""} {
+            error "eco2: no timed $check path to $pin"
+        }
+        set slack [get_property $path slack]
+        lappend result $slack
+        lappend text [format "%s %.2f ps from %s" $check $slack [get_full_name [get_property $path startpoint]]]
     }
-    set setup_slack [get_property $setup slack]
-    set hold_slack [get_property $hold slack]
-    puts [format "eco2: %s: %s setup %.2f ps from %s, hold %.2f ps from %s" $label $pin $setup_slack \
-        [get_full_name [get_property $setup startpoint]] $hold_slack [get_full_name [get_property $hold startpoint]]]
-    return [list $setup_slack $hold_slack]
+    puts "eco2: $label: $pin [join $text {, }]"
+    return $result
 }
 
 # Look up an instance that must exist
@@ -54,7 +55,7 @@ set valid [eco2::inst {u_cdc/cmd_valid$_SDFF_PP0_}]
 set release [eco2::inst {u_cdc/cmd_release$_SDFFE_PP0P_}]
 set ready_d {u_re_in/re_ready$_SDFF_PP0_/D}
 eco2::report "release 1.2"
-eco2::pin_slack $ready_d "release 1.2"
+lassign [eco2::pin_slack $ready_d "release 1.2"] setup_before hold_before
 
 # Open the routing for changes
 remove_fillers
@@ -98,17 +99,20 @@ lassign [$gate getLocation] x y
 puts [format "eco2: %s at %.2f %.2f um" [$gate getName] [ime::microns $x] [ime::microns $y]]
 
 # Time the change
-# The new net has no parasitics until the route, and the others keep sign-off's. A Vt with more speed is taken
-# for setup, and the stage stops on a miss of either margin, since a repair would touch paths that the patch
-# does not.
+# The new net has no parasitics until the route, and the others keep sign-off's. The input keeps the ECO round's
+# margins of 8 ps of setup and 15 ps of hold, or its slack of release 1.2 where that is less. A Vt with more
+# speed is taken for setup, and the stage stops on a miss, since a repair would touch paths that the patch does
+# not.
+set setup_margin [expr {min(8.0, $setup_before)}]
+set hold_margin [expr {min(15.0, $hold_before)}]
 eco2::report "after the change"
 lassign [eco2::pin_slack $ready_d "after the change"] setup_slack hold_slack
-if {$setup_slack < $::ime::setup_margin} {
+if {$setup_slack < $setup_margin} {
     $gate swapMaster [[ord::get_db] findMaster OA21x2_ASAP7_75t_SL]
     lassign [eco2::pin_slack $ready_d "with an SLVT gate"] setup_slack hold_slack
 }
-if {$setup_slack < $::ime::setup_margin || $hold_slack < $eco2::hold_margin} {
-    error "eco2: the ready flip-flop's input misses the margins of $::ime::setup_margin ps of setup or $eco2::hold_margin ps of hold"
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+    error [format "eco2: the ready flip-flop's input misses %.2f ps of setup or %.2f ps of hold" $setup_margin $hold_margin]
 }
 write_db $::env(IME_ECO2_OUT_DIR)/5_1_eco2_change.odb
 
