@@ -53,6 +53,61 @@ proc eco2::inst {name} {
 set ready [eco2::inst {u_re_in/re_ready$_SDFF_PP0_}]
 set valid [eco2::inst {u_cdc/cmd_valid$_SDFF_PP0_}]
 set release [eco2::inst {u_cdc/cmd_release$_SDFFE_PP0P_}]
+set state [eco2::inst {u_ce_buf/state\[1\]$_SDFF_PP0_}]
+
+# Trace a gate input back through buffers and inverters to a flip-flop's QN
+# The result is the flip-flop and whether the input carries its true value.
+proc eco2::source_of {net} {
+    set inverted 1
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match SDFH* $master]} {
+            return [list $driver [expr {!$inverted}]]
+        } elseif {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $master]} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Find the release term of the buffer control
+# Synthesis gives the releasing flip-flop's next state a NAND3 of the true values of cmd_valid, cmd_release and
+# state[1], found here among the loads of cmd_release.
+set release_term ""
+foreach qn_load [[[$release findITerm QN] getNet] getITerms] {
+    set inverter [$qn_load getInst]
+    if {![$qn_load isInputSignal] || ![string match INV* [[$inverter getMaster] getName]]} {
+        continue
+    }
+    foreach load [[[$inverter findITerm Y] getNet] getITerms] {
+        set nand [$load getInst]
+        if {![$load isInputSignal] || ![string match NAND3* [[$nand getMaster] getName]]} {
+            continue
+        }
+        set sources {}
+        foreach pin {A B C} {
+            lappend sources [eco2::source_of [[$nand findITerm $pin] getNet]]
+        }
+        set wanted [list [list $valid 1] [list $state 1] [list $release 1]]
+        if {[lsort $sources] eq [lsort $wanted]} {
+            set release_term [[$nand findITerm Y] getNet]
+        }
+    }
+}
+if {$release_term eq ""} {
+    error "eco2: no NAND3 of cmd_valid, cmd_release and state\[1\] among the loads of cmd_release"
+}
 set ready_d {u_re_in/re_ready$_SDFF_PP0_/D}
 eco2::report "release 1.2"
 lassign [eco2::pin_slack $ready_d "release 1.2"] setup_before hold_before
@@ -63,24 +118,23 @@ global_route -start_incremental
 
 # Make the logic change
 # The patch adds !release_request to the ready flip-flop's next state. Where the old next state is 1, the buffer
-# is READY with neither ending nor releasing set, so release_request is cmd_valid && cmd_release, and the new next
-# state is OA21(QN of cmd_valid, QN of cmd_release, old next state). The gate goes on the ready flip-flop's place
-# and is legalized beside it, since the old next state arrives late and the command flip-flops settle early.
+# is READY with neither ending nor releasing set, so release_request is cmd_valid && cmd_release, and the NAND3
+# above is its complement. The new next state is the AND2 of the old one and that term. The gate goes on the
+# ready flip-flop's place and is legalized beside it, so that only the release term's net grows, along the
+# buffer control's row to the west port.
 set d_iterm [$ready findITerm D]
 set old_d [$d_iterm getNet]
-set gate [odb::dbInst_create [ime::block] [[ord::get_db] findMaster OA21x2_ASAP7_75t_R] u_re_in/eco2_release_hold]
+set gate [odb::dbInst_create [ime::block] [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] u_re_in/eco2_release_hold]
 if {$gate eq "NULL"} {
     error "eco2: could not create the gate"
 }
-[$gate findITerm A1] connect [[$valid findITerm QN] getNet]
-[$gate findITerm A2] connect [[$release findITerm QN] getNet]
-[$gate findITerm B] connect $old_d
+[$gate findITerm A] connect $old_d
+[$gate findITerm B] connect $release_term
 set new_d [odb::dbNet_create [ime::block] u_re_in/eco2_release_hold_y]
 [$gate findITerm Y] connect $new_d
 $d_iterm disconnect
 $d_iterm connect $new_d
-puts "eco2: [$gate getName] drives the D of [$ready getName] from [$old_d getName],\
-    [[[$valid findITerm QN] getNet] getName] and [[[$release findITerm QN] getNet] getName]"
+puts "eco2: [$gate getName] drives the D of [$ready getName] from [$old_d getName] and [$release_term getName]"
 
 $gate setLocation {*}[$ready getLocation]
 $gate setPlacementStatus PLACED
@@ -108,7 +162,7 @@ set hold_margin [expr {min(15.0, $hold_before)}]
 eco2::report "after the change"
 lassign [eco2::pin_slack $ready_d "after the change"] setup_slack hold_slack
 if {$setup_slack < $setup_margin} {
-    $gate swapMaster [[ord::get_db] findMaster OA21x2_ASAP7_75t_SL]
+    $gate swapMaster [[ord::get_db] findMaster AND2x2_ASAP7_75t_SL]
     lassign [eco2::pin_slack $ready_d "with an SLVT gate"] setup_slack hold_slack
 }
 if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
