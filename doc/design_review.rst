@@ -331,3 +331,70 @@ The patched copy keeps the twelve bench runs of release 1.1 (``workload``, ``car
 patched RTL. They all pass, with 1.0101 RE per cycle and one SINR pair every 8 cycles in ``workload``. Coverage
 of the patched RTL is 99.29% of lines and 98.09% of branches. The mutants leave 2 survivors of 30 in the whole
 design and 2 of 20 in its control logic (28 and 18 killed).
+
+
+Review of ECO 2
+===============
+
+ECO 2 makes ``re_ready`` fall with a release request, so that no beat is taken while the buffer control decides the
+drain (the Khulna-IME specification, section ECO 2 under Sizes and margins). The patches and the stage script were
+reviewed in one pass after they were written and before the layout ran. The pass was given the requirements, the
+interface specification, the RTL of release 1.2, the patches, the script and the bench logs of the patched and
+unpatched copies. It worked the drain cases through by reading, linted the patched RTL with Verilator, and compared
+the script's first gate (an OA21 on the command flip-flops' QN) with the patched next state of ``re_ready`` over
+all 131,072 values of the registers and inputs that feed either, with no difference. It gave no serious finding and
+nine minor ones, F1 to F9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 38 20
+
+   * - ID
+     - Finding
+     - Fix
+     - Status
+   * - F1
+     - The script took the complement of ``cmd_valid`` and ``cmd_release`` from their flip-flops' QN and did
+       not check that the flip-flops hold the RTL values uninverted.
+     - The script now takes the buffer control's NAND3 and checks, by counting the inverters back to each
+       flip-flop's QN, that its inputs are the true values. Sign-off's ``equiv`` proves the final netlist against
+       the patched synthesis register by register.
+     - closed. ``equiv`` passed on ``main_eco2`` (6 of 6 items)
+   * - F2
+     - The sweep required only that some edges take the beat and some do not, so an early fall of ``re_ready``
+       would pass.
+     - The beat must be taken up to edge 4 and not after, as the interface specification now gives.
+     - closed
+   * - F3
+     - Edge 1 cannot be offered, since the offer is set up one edge ahead.
+     - The sweep starts at edge 2 and says so.
+     - closed
+   * - F4
+     - The sweep's release always meets READY 60 cycles in, with the input empty. It never meets the first
+       READY cycle, a full skid register, a waiting beat, or a release with a filter restart, and two lanes ran
+       only in a scratch copy.
+     - The clock gate bench fails a beat taken while ``buffer_hold`` is 1 in every release and every drain of
+       every run.
+     - open for the first READY cycle, which has no directed case
+   * - F5
+     - After a failing step the lost beat enters the next step's set, so the steps are not independent.
+     - DROPS and ERRORS are compared after every step.
+     - closed
+   * - F6
+     - The clock gate bench's summary said no beat was taken even after its check had failed.
+     - The summary prints the count of beats taken while held.
+     - closed
+   * - F7
+     - The READY row of the state table did not list the release among the cases with ``re_ready`` at 0.
+     - Added.
+     - closed
+   * - F8
+     - The new sentence in Commands spoke of ``re_ready`` at an edge against the document's convention that a
+       port's value at an edge is the value that the edge samples.
+     - It now says that ``re_ready`` falls at the edge that ends the 4th cycle, the last edge at which a beat is
+       taken.
+     - closed
+   * - F9
+     - Where requests meet had no row for a beat offered as a release acts.
+     - Added.
+     - closed

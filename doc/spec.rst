@@ -1121,13 +1121,18 @@ settings. The layout change is a script on the final database of release 1.2's r
 run ``main_eco2``, signed off under signoff/ime_eco2.toml with the release's limits, a ``[frozen]`` table and its
 own goals.
 
-Where the old next state of ``re_ready`` is 1, the buffer is READY and neither ``ending`` nor ``releasing`` is
-set, so the buffer stays out of OPEN and ``release_request`` equals ``cmd_valid && cmd_release``, two flip-flops
-of ``u_cdc``. The script therefore adds a single OA21 ahead of the D pin of ``u_re_in/re_ready``, with the QN
-outputs of those two flip-flops on A1 and A2 and the old next state on B. The gate is placed beside the flip-flop,
-since the old next state arrives late and the command flip-flops settle early in the cycle. No flip-flop is
-added, so the clock tree keeps its sinks, and no cell of release 1.2 is resized, moved or removed. The four nets
-of the gate are routed again incrementally, with a full detailed route as the fallback.
+Where the old next state of ``re_ready`` is 1, the buffer is READY (``state`` 2'b11) and neither ``ending`` nor
+``releasing`` is set, so the buffer stays out of OPEN and ``release_request`` equals ``cmd_valid && cmd_release``.
+The releasing flip-flop's next state in release 1.2's netlist already holds a NAND3 of the true values of
+``cmd_valid``, ``cmd_release`` and ``state[1]``, which is the complement of that product wherever the old next
+state is 1. The script therefore adds a single AND2 of the old next state and the NAND3's output ahead of the D pin
+of ``u_re_in/re_ready``. It finds the NAND3 by tracing each input back through buffers and inverters to its
+flip-flop, and stops if none matches. The gate is placed beside the ready flip-flop, so that only the NAND3's net
+grows, along the buffer control's row to the west port. Taking the complemented outputs of the two command
+flip-flops instead would need two nets across the block from ``u_cdc`` at the south edge, and the first release run
+of that change rerouted 40 nets, tree nets among them. No flip-flop is added, so the clock tree keeps its sinks,
+and no cell of release 1.2 is resized, moved or removed. The gate's three nets are routed again incrementally, with
+a full detailed route as the fallback.
 
 The bound on ``cells_added`` is 1. The flip-flop's input must keep the ECO round's margins of 8 ps of setup and
 15 ps of hold, or its slack of release 1.2 where that is less, without a repair, because a repair would change

@@ -399,3 +399,23 @@ figure or the run did not reach it.
      - 0
      - 9,830 (standard cells, sign-off)
      - :doc:`release-1.2`
+   * - ``main_eco2`` (1.3 candidate, first run)
+     - ECO 2 of 6b345e0 (OA21 on the command flip-flops), this checkout with an empty build folder
+     - GDS, 0 router violations; sign-off 28 checks passed, goals failed (setup and hold under release 1.2's)
+     - +12.457 (sign-off)
+     - 0 (sign-off)
+     - +10.031 (sign-off)
+     - \-
+     - 0
+     - 9,830 (standard cells, sign-off)
+     - :doc:`release-1.3`
+   * - ``main_eco2`` (1.3 candidate)
+     - ECO 2 of d177168 (AND2 on the buffer control's NAND3)
+     - GDS, 0 router violations; sign-off 28 checks passed, goals failed (setup and hold under release 1.2's), every project script
+     - +12.457 (sign-off)
+     - 0 (sign-off)
+     - +10.031 (sign-off)
+     - \-
+     - 0
+     - 9,830 (standard cells, sign-off)
+     - :doc:`release-1.3`

@@ -35,3 +35,21 @@ ime_eco1,setup_slack_ns,0.012461
 ime_eco1,synth_cells,71349
 ime_eco1,timed_endpoints,36508
 ime_eco1,wire_length_um,342533
+ime_eco2,bench_burst_end_ns,1539.96
+ime_eco2,bench_burst_start_ns,393.692
+ime_eco2,bench_cycles,2556
+ime_eco2,bench_cycles_per_sinr_pair,8
+ime_eco2,bench_re_per_cycle,1.0101
+ime_eco2,cell_area_um2,9830.19
+ime_eco2,core_area_um2,21298.5
+ime_eco2,die_area_um2,21947
+ime_eco2,excepted_endpoints,5836
+ime_eco2,exceptions,10
+ime_eco2,hold_slack_ns,0.010031
+ime_eco2,max_delays_ns,0.9042
+ime_eco2,period_ns,0.9042
+ime_eco2,power_mw,37.1745
+ime_eco2,setup_slack_ns,0.012457
+ime_eco2,synth_cells,71368
+ime_eco2,timed_endpoints,36508
+ime_eco2,wire_length_um,342581

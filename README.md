@@ -7,19 +7,33 @@ subband in saturating 36-bit accumulators, filters it over subframes, and report
 in signed Q7.8 dB. It is one flat ASAP7 block (`ime`) at 1105.92 MHz with eight SRAM macros. The specification
 is in doc/spec.rst and doc/interface.rst.
 
-![Placement of run main_eco1, cells colored by unit](doc/images/placement.png)
+![Placement of run main_eco2, cells colored by unit](doc/images/placement.png)
 
-![Signal routing of run main_eco1 on M2 to M7](doc/images/routing.png)
+![Signal routing of run main_eco2 on M2 to M7](doc/images/routing.png)
 
-Both pictures are drawn by `make pictures RUN=main_eco1` (scripts/picture.py) from the final database of
-release 1.2's run `main_eco1`. The placement shows each macro outlined and named, the standard cells colored by unit and the pins
-by edge, and the routing shows the signal wires by layer.
+Both pictures are drawn by `make pictures RUN=main_eco2` (scripts/picture.py) from the final database of
+release 1.3's run `main_eco2`. The placement shows each macro outlined and named, the standard cells colored by
+unit and the pins by edge, and the routing shows the signal wires by layer.
 
 The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The RTL was frozen at commit
 a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
 (21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Release 1.2** (commit d2f2abb, flow of 911a6dd) is the signed-off release. It is release 1.1's layout with ECO 1:
+**Release 1.3** (ECO 2, candidate at commit d177168) is not signed off. It is release 1.2's layout with one
+gate: `re_ready` falls at the edge at which a release request sets `releasing`, so that a beat taken as a release
+drains passes through the pipeline and the set that it closes is reported, where release 1.2 lost that beat and
+that set. The RTL and bench changes are patches in eco2/ that make applies after ECO 1's to a copy under
+build/eco2/src, and eco2/eco2.tcl adds one AND2 ahead of the ready flip-flop's D on release 1.2's final database,
+which gives run `main_eco2`. Its sign-off under signoff/ime_eco2.toml passed 28 checks, equivalence and the frozen
+check (1 cell added, none removed, resized or moved) among them, and failed only its goals on slack: setup at SS
++12.457 ps and hold at FF +10.031 ps, against release 1.2's +12.461 ps and +10.034 ps, which the configuration
+requires. The paths are release 1.2's own worst paths, and the same figures came from two different gates, so the
+loss comes from the incremental route's rewiring of 39 other nets, tree nets among them, not from the gate's
+paths (run record "Release 1.3: ECO 2, re_ready falls with a release request"). The interface specification and
+the specification describe release 1.3.
+
+**Release 1.2** (commit d2f2abb, flow of 911a6dd) stays the signed-off release.
+**Release 1.2** (commit d2f2abb, flow of 911a6dd) was signed off before it. It is release 1.1's layout with ECO 1:
 ERRORS[31:16] counts the beats whose add into their covariance set clamped, and nothing else at the ports and
 registers changes. The ECO keeps release 1.1's RTL and scripts, so that `make` still builds release 1.1's
 database. The RTL, model and bench changes are patches in eco/ that make applies to a copy under build/eco1/src,
@@ -52,12 +66,29 @@ shift paths get their own hold margins, and SLVT cells with setup slack become L
 | 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | 18.2% | `git checkout 3b27063`, then `make signoff` |
 | 1.1 | 545a26f (flow 1bdb02d) | +6.5 ps | +3.2 ps | 37.15 mW | 9,792 um2 | 1,486 | 1.9% | `git checkout 545a26f`, then `make signoff` |
 | 1.2 | commit d2f2abb, flow of 911a6dd | +12.5 ps | +10.0 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout d2f2abb`, then `make signoff` (builds 1.1, then 1.2) |
+| 1.3 candidate, not signed off | d177168 | +12.457 ps | +10.031 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `make signoff` (builds 1.1's and 1.2's layouts, then 1.3's, and ends with the goals failed) |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
 8 threads for release 1.1 and about 3.7 hours for both. The rows of 1.0 and 1.1 come from sign-off of each release's
 run `main_eco`, the row of 1.2 from sign-off of `main_eco1`, with the hold buffers and the SLVT share from
 scripts/targets.sh. At commit 911a6dd, `make signoff` builds release 1.1 as its first half, and its
 run `main_eco` equals release 1.1's byte for byte.
+
+### ECO 2, 1.2 against the 1.3 candidate
+
+| Figure | Release 1.2 `main_eco1` | 1.3 candidate `main_eco2` | Source |
+|---|---|---|---|
+| Cells added, removed, resized, moved | | 1, 0, 0, 0 | signoff frozen |
+| Nets routed again | | 39 (3 of them the gate's) | signoff frozen |
+| Setup slack at SS, func | +12.461 ps | +12.457 ps (goal: at least +12.461 ps, failed) | signoff slack, goals |
+| Hold slack at FF, SS and TT, func | +10.034 ps, +29.4 ps, +17.2 ps | +10.031 ps (goal: at least +10.034 ps, failed), +30.0 ps, +17.2 ps | signoff slack, goals |
+| Slack at `u_re_in/re_ready`'s D, setup and hold | +333.17 ps, +42.54 ps | +303.35 ps, +56.06 ps | the ECO session, sign-off's SPEF of `main_eco1` and its own extraction |
+| Workload power (estimate) | 37.174 mW | 37.174 mW | signoff power |
+| Standard-cell area | 9,830.1 um2 | 9,830.2 um2 | signoff goals |
+| Wire length | 342,533 um | 342,581 um | signoff routing |
+| Static IR drop, VSS and VDD | 2.63%, 1.77% | 2.63%, 1.77% | signoff ir |
+| `clk` register skew, macro clock pins after the mean at SS | 37.5 ps, 43.5 to 71.8 ps | 38.0 ps, 43.3 to 71.7 ps | scripts/targets.sh |
+| Line and branch coverage, mutants | 99.29%, 98.09%, 28 of 30 and 18 of 20 | 99.29%, 98.31%, 28 of 30 and 18 of 20 | signoff coverage, mutants |
 
 ### ECO 1, 1.1 against 1.2
 
@@ -143,9 +174,24 @@ The RTL was frozen at a067131. These changes followed:
 | 0fd02d1 | With one lane the accumulate stage holds the first RE's products until the second's arrive and writes the set once a beat | the one-lane RTL clamped each RE on its own, where the specification clamps a beat's sum once; the saturation run's new beats of opposite signs fail on a067131 |
 | 64a4227 | `ime_sinr`, `ime_gold`, `ime_residual` and `ime_cov_lane` each sit behind their own `ime_clock_gate`, opened by their valid or busy state and the synchronized reset; records and cycle counts are unchanged | review finding: the specification's Clock gating and the requirement of clock gating throughout; about 2,500 of the 3,147 ungated compute register clock pins sat in these four units |
 | eco/ (release 1.2) | ECO 1: ERRORS[31:16] counts the beats whose add into their set clamped, as patches in eco/ applied to a copy of the frozen RTL, model and bench, and a script on release 1.1's database | a late change of the interface; release 1.1's RTL and scripts stay as they are, so that `make` builds its database |
+| eco2/ (release 1.3) | ECO 2: `re_ready` falls at the edge at which a release request sets `releasing`, as patches in eco2/ applied after ECO 1's, and one gate added by a script on release 1.2's database | in release 1.2 a beat taken in the cycle after a release reached the compute domain was lost with the set that it closed; the bench run `reset_compute` fails on release 1.2's copy |
 
 ## Known weaknesses
 
+- Release 1.3 is not signed off. Its sign-off failed the goals of signoff/ime_eco2.toml that setup at SS and hold
+  at FF stay at least at release 1.2's figures, by 0.004 ps and 0.003 ps, on release 1.2's own worst paths. Both
+  ECO 2 runs, with an OA21 on the command flip-flops and with an AND2 on the buffer control's NAND3, read the same
+  two figures. The incremental detailed route met 62 violations near the changed nets in both runs and cleared
+  them by rewiring 36 other nets across the block, clock tree nets among them, which moved those paths. No run
+  that keeps those wires has been signed off.
+- Release 1.2, the signed-off release, loses a beat that the port takes at the 5th `clk` edge after `cfg_ack`
+  of a release rises, together with the set that the beat closes, and the beat is later dropped as a mismatch
+  or, in a set of the same carrier and burst, processed into it. The interface specification describes release
+  1.3, where `re_ready` falls at the 4th edge.
+- ECO 2's sweep releases a READY buffer 60 cycles after its last beat, with the input empty. The release in the
+  first cycle of READY has no directed case. It is covered by the clock gate bench's check that no beat is taken
+  while the buffer is held for a drain, in every run, and by the argument in the specification's ECO 2. Two
+  lanes ran only in a scratch copy.
 - Release 1.2's signed-off databases were built by two halves of `make signoff` (release 1.1's at 9860239, ECO
   1's at 911a6dd) in one clone that started with an empty build folder. The plain `make signoff` then ran in
   one piece at 68efa56 on those built stages, and passed, but no clone has run it from an empty build folder at
@@ -221,24 +267,28 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs `signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants`, the clock gate bench, ECO 1's
-checks on its patched copy (`signoff run signoff/ime_eco1.toml --only lock,design,bench,mutants`, the patched
-clock gate bench and eco/count_hold.sh), the flow through global placement, `signoff run --early` on the placed
-database and scripts/check_floorplan.tcl. The other targets:
+It runs `signoff run signoff/ime.toml --only lock,design,bench,coverage,mutants`, the clock gate bench, the
+checks of release 1.3's patched copy (`signoff run signoff/ime_eco2.toml --only lock,design,bench,mutants`, the
+patched clock gate bench and eco/count_hold.sh on that copy), the flow through global placement,
+`signoff run --early` on the placed database and scripts/check_floorplan.tcl. The other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | the releases from a clean checkout: run `main` to GDS, sign-off's extraction of it, the ECO round, and the sign-off of the ECO run `main_eco` with every project script (release 1.1), then ECO 1 on that database and the sign-off of run `main_eco1` under signoff/ime_eco1.toml with every project script (release 1.2), all at 8 threads; `make final` is the same |
+| `make signoff` | release 1.3 from a clean checkout: run `main` to GDS, sign-off's extraction of it and the ECO round (run `main_eco`, release 1.1's layout), ECO 1 on that database (run `main_eco1`, release 1.2's), ECO 2 on that one (run `main_eco2`), and the sign-off of `main_eco2` under signoff/ime_eco2.toml with every project script, all at 8 threads; `make final` is the same |
 | `make signoff-run RUN=NAME` | the sign-off command and the project's scripts on a run as it stands; `SIGNOFF_ARGS` passes `--record` or `--release` |
 | `make bench`, `make gates` | the testbench through sign-off, and the clock gate bench |
 | `make synth`, `floorplan`, `global_place`, `place`, `cts`, `route`, `gds` | the flow stage by stage, each saving its database under build/flow/main |
 | `make eco_spef`, `make eco` | sign-off's extraction of `main` and the ECO round on it, which writes run `main_eco` |
 | `make eco1-src`, `make eco1-synth` | the patched copy of the sources in build/eco1/src (the patches in eco/), and its synthesis with the frozen flow's settings |
 | `make eco1` | ECO 1 on the final database of `main_eco` (eco/eco1.tcl), which writes run `main_eco1` |
-| `make signoff-eco1` | the sign-off command under signoff/ime_eco1.toml and the project's scripts on run `main_eco1` as it stands |
-| `eco/count_hold.sh` | the unit run of ECO 1's count up to 0xFFFF and its hold there; `eco/count_hold.sh eco/count_wrap.patch` must fail |
+| `make signoff-eco1` | the sign-off command under signoff/ime_eco1.toml and the project's scripts on run `main_eco1` as it stands (release 1.2's sign-off, outside `make signoff` since release 1.3) |
+| `make ci-eco1` | release 1.2's checks of its patched copy, outside `make ci` since release 1.3 |
+| `make eco2-src`, `make eco2-synth` | the copy of the sources with ECO 1's and ECO 2's patches in build/eco2/src, and its synthesis |
+| `make eco2` | ECO 2 on the final database of `main_eco1` (eco2/eco2.tcl), which writes run `main_eco2` |
+| `make signoff-eco2` | the sign-off command under signoff/ime_eco2.toml and the project's scripts on run `main_eco2` as it stands |
+| `eco/count_hold.sh` | the unit run of ECO 1's count up to 0xFFFF and its hold there, on build/eco1/src or on the copy that `IME_COUNT_SRC` names; `eco/count_hold.sh eco/count_wrap.patch` must fail |
 | `make synth RUN=lanes2 LANES=2` | the two-lane variant, for the run record "Size by unit" |
-| `make handoff` | the hand-off views of `main_eco1` in build/handoff, then scripts/handoff_check.py and scripts/model_check.sh on them; `RUN=main_eco` writes release 1.1's |
+| `make handoff` | the hand-off views of `main_eco2` in build/handoff, then scripts/handoff_check.py and scripts/model_check.sh on them; `RUN=main_eco1` or `RUN=main_eco` writes release 1.2's or 1.1's |
 | `make pictures` | the placement and routing pictures in doc/images from the run's final database |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
 
@@ -249,6 +299,18 @@ testbench, which also runs on the netlists. It fails a run in which any of 26 cl
 and the two status gates are left out, since the status is sent continuously.
 
 ## What was run
+
+The 1.3 candidate was built in this checkout with a build folder that started empty, at 8 threads throughout.
+`make eco1` ran there at commit da5d3e6 and built run `main` to GDS, sign-off's extraction, the ECO round
+(`main_eco`) and ECO 1 (`main_eco1`). Their inputs are the same at d177168, so their content stamps leave them
+as they are. Their stage logs read release 1.2's figures: ECO 1 added 265 cells and ended at +12.46 ps of setup
+and +10.03 ps of hold, as in release 1.2's record. `make eco2` then ran ECO 2 at 6b345e0 and again at d177168, and
+`make signoff-eco2 SIGNOFF_ARGS=--record` after each ended SIGNOFF FAIL on the goals alone (28 checks passed).
+After the second, scripts/xcheck.sh, scripts/scan_shift.sh (8 of 8 chains),
+scripts/targets.sh, scripts/exceptions.sh, the patched copy's clock gate bench (0 failed, no beat taken while the
+buffer was held), scripts/check_floorplan.tcl (84 passed, 0 failed) and eco/count_hold.sh passed on it, and `make handoff` wrote the views of `main_eco2`, and scripts/handoff_check.py (0 failed)
+and scripts/model_check.sh (12 port groups at SS and at FF, every model within 0.05 ps of flat timing) passed on
+them. A rehearsal of CI (.ci/run with an empty HOME, in a fresh clone of commit 6b345e0) ended with exit code 0.
 
 Release 1.2 was built in a clean clone with an empty build folder, at 8 threads throughout. The plain
 `make signoff` started there at commit c19e5c0, which builds release 1.1, and stopped (by hand, at the end of
