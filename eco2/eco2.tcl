@@ -186,7 +186,14 @@ foreach iterm [$gate getITerms] {
 }
 puts "eco2: routing [llength $rerouted] nets again: [join [lmap net $rerouted {$net getName}] {, }]"
 global_route -end_incremental
-if {[catch {detailed_route -output_drc $::env(IME_ECO2_OUT_DIR)/5_route.drc.rpt} message]} {
+
+# End the detailed route after its third pass
+# Release 1.2's wires hold 62 places where a clock net is closer to a supply strap or a neighbour than its
+# non-default rule asks, which sign-off's rules (the LEF's spacing) accept. From its fourth pass the router rewires
+# clock root, trunk and unit nets to clear them, which moved release 1.2's worst paths by up to 0.004 ps in two
+# runs. Any violation left that is not such a spacing stops the stage below.
+set drc_report $::env(IME_ECO2_OUT_DIR)/5_route.drc.rpt
+if {[catch {detailed_route -droute_end_iter 2 -output_drc $drc_report} message]} {
     puts "eco2: the incremental detailed route stopped: $message"
     foreach net [[ime::block] getNets] {
         if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -194,8 +201,35 @@ if {[catch {detailed_route -output_drc $::env(IME_ECO2_OUT_DIR)/5_route.drc.rpt}
         }
     }
     puts "eco2: routing every signal net again in detail"
-    detailed_route -output_drc $::env(IME_ECO2_OUT_DIR)/5_route.drc.rpt
+    detailed_route -output_drc $drc_report
 }
+
+# Check the violations that the route leaves
+set stream [open $drc_report]
+set left 0
+set kind ""
+while {[gets $stream line] >= 0} {
+    if {[regexp {violation type: (.*)$} $line -> kind]} {
+        continue
+    }
+    if {![regexp {srcs: (.*)$} $line -> sources]} {
+        continue
+    }
+    incr left
+    set clock_rule 0
+    foreach source [split [string trim $sources] " "] {
+        set net [[ime::block] findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+            set clock_rule 1
+        }
+    }
+    if {$kind ne "Metal Spacing" || !$clock_rule} {
+        close $stream
+        error "eco2: the route leaves a violation other than a clock net's rule spacing: $kind, $sources"
+    }
+}
+close $stream
+puts "eco2: $left violations left, each the spacing of a clock net's non-default rule"
 
 # Fill, connect the supplies and keep the routed database
 # OpenRCX orders every net's wires in place when it extracts, which drops the router's patch rectangles, so the
