@@ -11,12 +11,11 @@ the Khulna-IME specification.
 Hand-off views
 ==============
 
-``make signoff`` builds run ``main`` to GDS, runs the ECO round on it and signs off the result as run
-``main_eco``, which is release 1.1. It then applies ECO 1 to the final database of ``main_eco`` (``make eco1``)
-and signs off the result as run ``main_eco1``, which is release 1.2. Release 1.2's views come from
-``main_eco1``. ``make handoff`` writes the views below from the final database of ``main_eco1`` into
-``build/handoff/`` and checks them, and ``make handoff RUN=main_eco`` writes those of release 1.1 into
-``build/handoff_main_eco/``. It needs only the checkout, the installed OpenROAD flow scripts, the ASAP7 kit and
+``make signoff`` builds run ``main`` to GDS and runs the ECO round on it (run ``main_eco``, release 1.1's
+layout), applies ECO 1 to that database (``make eco1``, run ``main_eco1``, release 1.2's layout) and ECO 2 to the
+result (``make eco2``), and signs off run ``main_eco2``, which is release 1.3. ``make handoff`` writes the views
+below from the final database of ``main_eco2`` into ``build/handoff/`` and checks them, and
+``make handoff RUN=main_eco1`` or ``RUN=main_eco`` writes those of release 1.2 or 1.1 into a folder of its own. It needs only the checkout, the installed OpenROAD flow scripts, the ASAP7 kit and
 the sign-off command. The SRAM power assumption that goes with the views is given under SRAM power.
 
 .. list-table::
@@ -84,7 +83,9 @@ The timing models carry the block's clock insertion in their arcs, so the top ba
 block's clock pins with the latencies of the release that you integrate. The table gives those of release 1.2,
 the arrivals at the register clock pins of its layout, with sign-off's extraction and the 5% derate, from
 scripts/targets.sh on ``main_eco1``, with release 1.1's beside them. ECO 1 added 49 flip-flops behind existing
-clock gates and moved the arrivals by at most 1.7 ps (the latest ``cfg_clk`` pin at SS).
+clock gates and moved the arrivals by at most 1.7 ps (the latest ``cfg_clk`` pin at SS). ECO 2 adds no clock
+sink and leaves the clock wires as they were, and scripts/targets.sh on ``main_eco2`` read the same arrivals, so
+the table holds for release 1.3 too.
 
 .. list-table::
    :header-rows: 1
@@ -334,13 +335,14 @@ up to 34 flip-flops. The Khulna-IME specification, section Scan, gives the bound
 Release and open items
 ======================
 
-These notes describe release 1.2, run ``main_eco1``. It is release 1.1 (commit 545a26f, run ``main_eco``) with
-ECO 1, which adds the clamp count below and changes no other function, port or pin. ``make eco1`` builds it on
-the final database of ``main_eco``, and ``make signoff`` builds and signs off both releases. Release 1.2 passed
-sign-off under signoff/ime_eco1.toml (29 checks, goals 11 of 11) with every project script, and its hand-off views
-passed both of their checks (every model within 0.05 ps of flat timing at SS and at FF). Its setup slack at SS is
-+12.5 ps and its hold slack at FF +10.0 ps, the static drop peaks at 2.63% on ``VSS`` and 1.77% on ``VDD`` as in
-release 1.1, and the workload power is 37.17 mW.
+These notes describe release 1.3, run ``main_eco2``. It is release 1.2 (commit d2f2abb, run ``main_eco1``) with
+ECO 2, which makes ``re_ready`` fall at the edge at which a release request sets ``releasing`` (the interface
+specification, Commands) and changes no port or pin. Release 1.2 is release 1.1 (commit 545a26f, run
+``main_eco``) with ECO 1, which adds the clamp count below. ``make signoff`` builds both ECOs on release 1.1's
+database and signs off release 1.3. It passed sign-off under signoff/ime_eco2.toml (29 checks, goals 12 of 12)
+with every project script, and its hand-off views passed both of their checks (every model within 0.05 ps of flat
+timing at SS and at FF). Its setup slack at SS is +12.461 ps and its hold slack at FF +10.034 ps, as in release
+1.2, the static drop peaks at 2.63% on ``VSS`` and 1.77% on ``VDD``, and the workload power is 37.17 mW.
 
 
 Clamp count
@@ -384,7 +386,7 @@ and its hand-off views passed both of their checks. These points hold for both r
   the most back.
 * The timing models are exact for the drivers and loads of the port budgets. With a stronger driver, keep the
   margin given under Port budgets at the block's outputs, or time them flat.
-* Hold inside the block has 10.0 ps at FF in release 1.2 (3.2 ps in release 1.1). Flat timing of the top with
+* Hold inside the block has 10.0 ps at FF in releases 1.2 and 1.3 (3.2 ps in release 1.1). Flat timing of the top with
   the block's netlist and SPEF adds the top's own on-chip variation, which can take a few ps of that.
 
 

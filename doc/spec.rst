@@ -1132,7 +1132,11 @@ grows, along the buffer control's row to the west port. Taking the complemented 
 flip-flops instead would need two nets across the block from ``u_cdc`` at the south edge, and the first release run
 of that change rerouted 40 nets, tree nets among them. No flip-flop is added, so the clock tree keeps its sinks,
 and no cell of release 1.2 is resized, moved or removed. The gate's three nets are routed again incrementally, with
-a full detailed route as the fallback.
+a full detailed route as the fallback, and the detailed route ends after its third pass. Release 1.2's wires hold
+62 places where a clock net is closer to a supply strap or a neighbour than its non-default rule asks, which
+sign-off's rules accept, and the later passes rewire clock root, trunk and unit nets to clear them. In two runs
+that went on, release 1.2's worst setup and hold paths lost 0.004 ps and 0.003 ps. The stage stops on any violation
+left that is not such a spacing.
 
 The bound on ``cells_added`` is 1. The flip-flop's input must keep the ECO round's margins of 8 ps of setup and
 15 ps of hold, or its slack of release 1.2 where that is less, without a repair, because a repair would change

@@ -399,7 +399,7 @@ figure or the run did not reach it.
      - 0
      - 9,830 (standard cells, sign-off)
      - :doc:`release-1.2`
-   * - ``main_eco2`` (1.3 candidate, first run)
+   * - ``main_eco2`` (release 1.3, first run)
      - ECO 2 of 6b345e0 (OA21 on the command flip-flops), this checkout with an empty build folder
      - GDS, 0 router violations; sign-off 28 checks passed, goals failed (setup and hold under release 1.2's)
      - +12.457 (sign-off)
@@ -409,7 +409,7 @@ figure or the run did not reach it.
      - 0
      - 9,830 (standard cells, sign-off)
      - :doc:`release-1.3`
-   * - ``main_eco2`` (1.3 candidate)
+   * - ``main_eco2`` (release 1.3, second run)
      - ECO 2 of d177168 (AND2 on the buffer control's NAND3)
      - GDS, 0 router violations; sign-off 28 checks passed, goals failed (setup and hold under release 1.2's), every project script
      - +12.457 (sign-off)
@@ -417,5 +417,25 @@ figure or the run did not reach it.
      - +10.031 (sign-off)
      - \-
      - 0
+     - 9,830 (standard cells, sign-off)
+     - :doc:`release-1.3`
+   * - ``main_eco2t`` (trial of the route ended after three passes, outside the flow)
+     - ECO 2 of d177168 with ``-droute_end_iter 2``
+     - GDS, 62 router violations (clock nets' rule spacing); SIGNOFF PASS (30 checks, goals 12 of 12)
+     - +12.461 (sign-off)
+     - 0 (sign-off)
+     - +10.034 (sign-off)
+     - \-
+     - 62 (router), 0 (sign-off)
+     - 9,830 (standard cells, sign-off)
+     - :doc:`release-1.3`
+   * - ``main_eco2`` (release 1.3)
+     - ECO 2 of cc7c8a9 (route ended after three passes), this checkout
+     - GDS, SIGNOFF PASS (29 checks, goals 12 of 12), every project script, and ``--release`` SIGNOFF PASS (30 checks)
+     - +12.461 (sign-off)
+     - 0 (sign-off)
+     - +10.034 (sign-off)
+     - \-
+     - 62 (router), 0 (sign-off)
      - 9,830 (standard cells, sign-off)
      - :doc:`release-1.3`

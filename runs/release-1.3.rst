@@ -107,53 +107,86 @@ net grows. The second run logged::
     eco2: after the route: u_re_in/re_ready$_SDFF_PP0_/D setup 303.35 ps from rst_n, hold 56.06 ps from re_valid
 
 The incremental detailed route took 17 minutes at 8 threads in each run. It went through 67 (first run) or 74
-(second run) violations after its first pass, then 62, 62, 3, 3 and 0 in both, with no DRT-1231 stop. The 62
-that stay through two passes in both runs, whatever the gate, point to violations that the router sees in
-release 1.2's wires near the changed nets, and the passes that clear them rewire other nets.
+(second run) violations after its first pass, then 62, 62, 3, 3 and 0 in both, with no DRT-1231 stop.
+
+Both runs' sign-off failed only the goals on slack (Results below). A trial outside the flow then ran the
+second run's script with the detailed route ended after its third pass (``-droute_end_iter 2``), as run
+``main_eco2t``. Its router report held the 62 violations that every run had met after its first pass: 61 Metal
+Spacing between a clock net with a CTS non-default rule and VDD or VSS, and one between
+``clknet_0_u_report/unit_clock`` and ``u_report/_0446_``. Sign-off checks the LEF's spacing, not the rule's, and
+release 1.2 passed with them. From the fourth pass the router had cleared them by rewiring the clock root, trunk
+and unit nets, which moved release 1.2's worst paths. The trial's sign-off (``--out build/checks/try3``) ended
+SIGNOFF PASS with 30 checks, setup at SS +12.461 ps and hold at FF +10.034 ps. Commit cc7c8a9 ends the stage's
+route after its third pass and stops the stage if a violation is left that is not such a spacing. That check
+passed on the trial's report and failed on two copies edited to hold a Metal Spacing between two signal nets and a
+Cut Spacing. The third run, at cc7c8a9, logged::
+
+    eco2: routing 3 nets again: u_re_in/_1876_, u_ce_buf/_05804_, u_re_in/eco2_release_hold_y
+    eco2: 62 violations left, each the spacing of a clock net's non-default rule
+    eco2: after the route: setup 12.46 ps, hold 10.03 ps
+    eco2: after the route: u_re_in/re_ready$_SDFF_PP0_/D setup 303.35 ps from rst_n, hold 55.79 ps from re_valid
+
+Its 5_route.odb, 6_final.odb, 6_final.def and 6_final.v equal the trial's byte for byte, and the GDS files differ
+in 1,524 bytes, which were not examined.
 
 Results
 -------
 
-``make signoff-eco2 SIGNOFF_ARGS=--record`` on the second run's ``main_eco2`` ended::
+``make signoff-eco2 SIGNOFF_ARGS=--record`` on the third run's ``main_eco2`` ended::
 
-    PASS  equiv        6 of 6 items passed, 235 s
-    PASS  frozen       8 of 8 items passed, 248 s
-    PASS  lvs          7 of 7 items passed, 319 s
-    PASS  routing      6 of 6 items passed, 619 s
-    PASS  drc          3 of 3 items passed, 802 s
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       8 of 8 items passed
+    PASS  lvs          7 of 7 items passed, 216 s
+    PASS  routing      6 of 6 items passed, 642 s
+    PASS  drc          3 of 3 items passed, 680 s
+    PASS  goals        12 of 12 items passed, 0 s
+    SIGNOFF PASS ime_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+scripts/xcheck.sh, scripts/scan_shift.sh (8 of 8 chains), scripts/targets.sh (1,505 hold buffers, 1.9% SLVT,
+``clk`` register skew 37.6 ps, macro clock pins 43.5 to 71.8 ps after the mean, every register and macro clock
+arrival as in release 1.2), scripts/exceptions.sh, the clock gate bench of the patched copy (0 failed, no beat
+taken while the buffer was held), scripts/check_floorplan.tcl (84 passed, 0 failed) and eco/count_hold.sh passed
+on it. ``signoff run signoff/ime_eco2.toml --release`` on the same run ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ime_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff`` wrote its views, and scripts/handoff_check.py (0 failed) and scripts/model_check.sh (12 port
+groups at SS and at FF, every model within 0.05 ps of flat timing) passed on them.
+
+The first two runs' sign-off had passed 28 checks and failed the goals alone::
+
     FAIL  goals        10 of 12 items passed, 0 s
             fail setup_slack_func_SS_ns: 0.012457 (at least 0.012461)
             fail hold_slack_func_FF_ns: 0.010031 (at least 0.010034)
-    SIGNOFF FAIL ime_eco2 (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
 
-The first run's sign-off had ended the same way, with the same two figures to the femtosecond, 28 checks passed
-and 40 nets routed again. Release 1.3 is therefore not signed off. The worst setup path is still
-``u_accum/sum_operand[0]`` to ``u_accum/clamp_seen`` and the worst hold path at FF the scan input of
-``u_accum/accumulator[2][126]``, both far from the gate. Between the databases of ``main_eco1`` and
-``main_eco2``, the DEF wires differ on the root and trunk nets of both clocks (``clk_regs``, ``cfg_clk_regs``,
-``clknet_0_*`` and five ``delaynet`` nets), on the unit clocks of ``u_accum``, ``u_ce_buf``, ``u_gold`` and
-``u_regs``, and on six signal nets in ``g_lane[0].u_residual``, ``u_cdc``, ``u_gold``, ``u_regs`` and
-``u_report``, and the list is the same in both runs apart from the gate's own nets. The 62 violations that the
-router met after its first pass in both runs are the likely cause, but which nets carried them was not read.
+with the same two figures in both, on release 1.2's own worst paths (``u_accum/sum_operand[0]`` to
+``u_accum/clamp_seen``, and the scan input of ``u_accum/accumulator[2][126]`` at FF). In both, the DEF wires of
+``main_eco2`` differed from ``main_eco1``'s on the root and trunk nets of both clocks, on the unit clocks of
+``u_accum``, ``u_ce_buf``, ``u_gold`` and ``u_regs``, and on six signal nets away from the gate, and the
+``clk`` register skew read 38.0 ps. Sign-off counted 40 and 39 nets routed again, against 13 in the third run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 ``main_eco1``
-     - 1.3 candidate ``main_eco2``
+     - Release 1.3 ``main_eco2``
    * - Cells added, removed, resized, moved (sign-off frozen)
      - \-
      - 1, 0, 0, 0 (goal: at most 1 added, none removed, resized or moved)
    * - Nets routed again (sign-off frozen)
      - \-
-     - 39
+     - 13
    * - Setup slack at SS, func (sign-off)
      - +12.461 ps
-     - +12.457 ps (goal: at least +12.461 ps, failed)
+     - +12.461 ps (goal: at least +12.461 ps)
    * - Hold slack at FF, SS and TT, func (sign-off)
      - +10.034 ps, +29.4 ps, +17.2 ps
-     - +10.031 ps (goal: at least +10.034 ps, failed), +30.0 ps, +17.2 ps
+     - +10.034 ps, +29.9 ps, +17.2 ps (goals: at least +10.034 ps at FF and +29 ps at SS)
+   * - Slack at ``u_re_in/re_ready``'s D, setup and hold (the stage's session)
+     - +333.17 ps, +42.54 ps
+     - +303.35 ps, +55.79 ps
    * - Workload power (sign-off estimate)
      - 37.174 mW
      - 37.174 mW
@@ -162,7 +195,7 @@ router met after its first pass in both runs are the likely cause, but which net
      - 9,830.2 um2
    * - Wire length (sign-off)
      - 342,533 um
-     - 342,581 um
+     - 342,579 um
    * - Static drop, VSS and VDD (sign-off)
      - 2.63%, 1.77%
      - 2.63%, 1.77%
@@ -170,23 +203,15 @@ router met after its first pass in both runs are the likely cause, but which net
      - 99.29%, 98.09%
      - 99.29%, 98.31%
 
-scripts/xcheck.sh, scripts/scan_shift.sh (8 of 8 chains), scripts/targets.sh (1,505 hold buffers, 1.9% SLVT,
-``clk`` register skew 38.0 ps against release 1.2's 37.5 ps, macro clock pins 43.3 to 71.7 ps after the mean),
-scripts/exceptions.sh, the clock gate bench of the patched copy (0 failed, no beat taken while the buffer was held),
-scripts/check_floorplan.tcl (84 passed, 0 failed) and eco/count_hold.sh passed on ``main_eco2``. ``make handoff``
-wrote its views, and scripts/handoff_check.py (0 failed) and scripts/model_check.sh (12 port groups at SS and at
-FF, every model within 0.05 ps of flat timing) passed on them. The register skew's change of 0.5 ps is the clock
-tree's rewiring again, since no sink or tree cell changed.
-
 What failed or was not checked
 ------------------------------
 
-* Release 1.3 is not signed off: the goals on setup at SS and hold at FF failed by 0.004 ps and 0.003 ps. The
-  configuration holds them to release 1.2's figures exactly, and they stay so.
-* Which of release 1.2's wires carry the 62 violations that the router meets was not read, and no route that
-  keeps every other net's wires has been signed off.
+* ECO 2's route leaves the 62 places where a clock net is closer to a supply strap or a neighbour than its
+  non-default rule asks, as release 1.2 does. Sign-off's rules pass them.
+* The plain ``make signoff`` has not run in one piece at the release commit. Its stages ran as ``make eco1`` at
+  da5d3e6 and ``make eco2`` at cc7c8a9 in this checkout, whose build folder started empty.
 * The release in the first cycle of READY has no directed bench case. The clock gate bench's hold check covers
   it wherever a run meets it, and no run was shown to meet it.
-* Two lanes ran in a scratch copy only, where the sweep failed on release 1.2's RTL at edge 5 and passed with
-  the mend.
-* ``signoff run signoff/ime_eco2.toml --release`` was not run, since the goals fail.
+* Two lanes ran in a scratch copy only, where the sweep failed on release 1.2's RTL at edge 5 and passed with the
+  mend.
+* The 1,524 bytes in which the third run's GDS differs from the trial's were not examined.

@@ -45,11 +45,11 @@ ime_eco2,core_area_um2,21298.5
 ime_eco2,die_area_um2,21947
 ime_eco2,excepted_endpoints,5836
 ime_eco2,exceptions,10
-ime_eco2,hold_slack_ns,0.010031
+ime_eco2,hold_slack_ns,0.010034
 ime_eco2,max_delays_ns,0.9042
 ime_eco2,period_ns,0.9042
-ime_eco2,power_mw,37.1745
-ime_eco2,setup_slack_ns,0.012457
+ime_eco2,power_mw,37.1744
+ime_eco2,setup_slack_ns,0.012461
 ime_eco2,synth_cells,71368
 ime_eco2,timed_endpoints,36508
-ime_eco2,wire_length_um,342581
+ime_eco2,wire_length_um,342579

@@ -19,20 +19,19 @@ The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The 
 a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
 (21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Release 1.3** (ECO 2, candidate at commit d177168) is not signed off. It is release 1.2's layout with one
-gate: `re_ready` falls at the edge at which a release request sets `releasing`, so that a beat taken as a release
-drains passes through the pipeline and the set that it closes is reported, where release 1.2 lost that beat and
-that set. The RTL and bench changes are patches in eco2/ that make applies after ECO 1's to a copy under
+**Release 1.3** (the commit "Release 1.3", flow of cc7c8a9) is the signed-off release. It is release 1.2's layout
+with ECO 2: `re_ready` falls at the edge at which a release request sets `releasing`, so that a beat taken as a
+release drains passes through the pipeline and the set that it closes is reported, where release 1.2 lost that beat
+and that set. The RTL and bench changes are patches in eco2/ that make applies after ECO 1's to a copy under
 build/eco2/src, and eco2/eco2.tcl adds one AND2 ahead of the ready flip-flop's D on release 1.2's final database,
-which gives run `main_eco2`. Its sign-off under signoff/ime_eco2.toml passed 28 checks, equivalence and the frozen
-check (1 cell added, none removed, resized or moved) among them, and failed only its goals on slack: setup at SS
-+12.457 ps and hold at FF +10.031 ps, against release 1.2's +12.461 ps and +10.034 ps, which the configuration
-requires. The paths are release 1.2's own worst paths, and the same figures came from two different gates, so the
-loss comes from the incremental route's rewiring of 39 other nets, tree nets among them, not from the gate's
-paths (run record "Release 1.3: ECO 2, re_ready falls with a release request"). The interface specification and
-the specification describe release 1.3.
+which gives run `main_eco2`. In this checkout, with a build folder that started empty, `make signoff-eco2
+SIGNOFF_ARGS=--record` signed off `main_eco2` under signoff/ime_eco2.toml (SIGNOFF PASS, 29 checks, goals 12 of
+12), and every project script passed on it. `signoff run signoff/ime_eco2.toml --release` on the same run ended
+SIGNOFF PASS with 30 checks and nothing open, the record check passing against runs/signoff.csv. `make handoff`
+wrote the views of `main_eco2` and passed both of its checks. Two earlier ECO 2 runs failed their slack goals by
+0.004 ps and 0.003 ps, because the router went on to rewire clock tree nets. The run record "Release 1.3: ECO 2,
+re_ready falls with a release request" gives the steps, the tool's lines and the figures.
 
-**Release 1.2** (commit d2f2abb, flow of 911a6dd) stays the signed-off release.
 **Release 1.2** (commit d2f2abb, flow of 911a6dd) was signed off before it. It is release 1.1's layout with ECO 1:
 ERRORS[31:16] counts the beats whose add into their covariance set clamped, and nothing else at the ports and
 registers changes. The ECO keeps release 1.1's RTL and scripts, so that `make` still builds release 1.1's
@@ -66,7 +65,7 @@ shift paths get their own hold margins, and SLVT cells with setup slack become L
 | 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | 18.2% | `git checkout 3b27063`, then `make signoff` |
 | 1.1 | 545a26f (flow 1bdb02d) | +6.5 ps | +3.2 ps | 37.15 mW | 9,792 um2 | 1,486 | 1.9% | `git checkout 545a26f`, then `make signoff` |
 | 1.2 | commit d2f2abb, flow of 911a6dd | +12.5 ps | +10.0 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout d2f2abb`, then `make signoff` (builds 1.1, then 1.2) |
-| 1.3 candidate, not signed off | d177168 | +12.457 ps | +10.031 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `make signoff` (builds 1.1's and 1.2's layouts, then 1.3's, and ends with the goals failed) |
+| 1.3 | the commit "Release 1.3", flow of cc7c8a9 | +12.461 ps | +10.034 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout cc7c8a9` or later, then `make signoff` (builds 1.1's and 1.2's layouts, then 1.3) |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
 8 threads for release 1.1 and about 3.7 hours for both. The rows of 1.0 and 1.1 come from sign-off of each release's
@@ -74,20 +73,20 @@ run `main_eco`, the row of 1.2 from sign-off of `main_eco1`, with the hold buffe
 scripts/targets.sh. At commit 911a6dd, `make signoff` builds release 1.1 as its first half, and its
 run `main_eco` equals release 1.1's byte for byte.
 
-### ECO 2, 1.2 against the 1.3 candidate
+### ECO 2, 1.2 against 1.3
 
-| Figure | Release 1.2 `main_eco1` | 1.3 candidate `main_eco2` | Source |
+| Figure | Release 1.2 `main_eco1` | Release 1.3 `main_eco2` | Source |
 |---|---|---|---|
 | Cells added, removed, resized, moved | | 1, 0, 0, 0 | signoff frozen |
-| Nets routed again | | 39 (3 of them the gate's) | signoff frozen |
-| Setup slack at SS, func | +12.461 ps | +12.457 ps (goal: at least +12.461 ps, failed) | signoff slack, goals |
-| Hold slack at FF, SS and TT, func | +10.034 ps, +29.4 ps, +17.2 ps | +10.031 ps (goal: at least +10.034 ps, failed), +30.0 ps, +17.2 ps | signoff slack, goals |
-| Slack at `u_re_in/re_ready`'s D, setup and hold | +333.17 ps, +42.54 ps | +303.35 ps, +56.06 ps | the ECO session, sign-off's SPEF of `main_eco1` and its own extraction |
+| Nets routed again | | 13 (3 of them the gate's) | signoff frozen |
+| Setup slack at SS, func | +12.461 ps | +12.461 ps | signoff slack, goals |
+| Hold slack at FF, SS and TT, func | +10.034 ps, +29.4 ps, +17.2 ps | +10.034 ps, +29.9 ps, +17.2 ps | signoff slack, goals |
+| Slack at `u_re_in/re_ready`'s D, setup and hold | +333.17 ps, +42.54 ps | +303.35 ps, +55.79 ps | the ECO session, sign-off's SPEF of `main_eco1` and its own extraction |
 | Workload power (estimate) | 37.174 mW | 37.174 mW | signoff power |
 | Standard-cell area | 9,830.1 um2 | 9,830.2 um2 | signoff goals |
-| Wire length | 342,533 um | 342,581 um | signoff routing |
+| Wire length | 342,533 um | 342,579 um | signoff routing |
 | Static IR drop, VSS and VDD | 2.63%, 1.77% | 2.63%, 1.77% | signoff ir |
-| `clk` register skew, macro clock pins after the mean at SS | 37.5 ps, 43.5 to 71.8 ps | 38.0 ps, 43.3 to 71.7 ps | scripts/targets.sh |
+| `clk` register skew, macro clock pins after the mean at SS | 37.5 ps, 43.5 to 71.8 ps | 37.6 ps, 43.5 to 71.8 ps (register arrivals as in 1.2) | scripts/targets.sh |
 | Line and branch coverage, mutants | 99.29%, 98.09%, 28 of 30 and 18 of 20 | 99.29%, 98.31%, 28 of 30 and 18 of 20 | signoff coverage, mutants |
 
 ### ECO 1, 1.1 against 1.2
@@ -126,26 +125,27 @@ ECO 1 added 245 cells of its own (49 scan flip-flops), 19 hold buffers and one r
 
 ## Targets and results
 
-Every figure comes from release 1.2's run `main_eco1` (What was run) and the sign-off command on it under
-signoff/ime_eco1.toml, which runs the bench, coverage and mutants on the patched copy, except where another
-source is named. The run record "Release 1.2: ECO 1, a count of clamped accumulator adds" in runs/ describes it,
-and "Release 1.1" the figures of release 1.1.
+Every figure comes from release 1.3's run `main_eco2` (What was run) and the sign-off command on it under
+signoff/ime_eco2.toml, which runs the bench, coverage and mutants on the patched copy, except where another
+source is named. The run record "Release 1.3: ECO 2, re_ready falls with a release request" in runs/ describes
+it, "Release 1.2: ECO 1, a count of clamped accumulator adds" the figures of release 1.2, and "Release 1.1" those
+of release 1.1.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | REs per cycle, workload | at least 1.0 | 1.0101 | bench, `+test=workload` |
 | Cycles per SINR pair | at most 8.0 | 8.0 | bench, `+test=workload` |
-| Bit-exact against the model | all runs | 12 of 12 runs pass, ERRORS[31:16] exact | signoff bench |
-| Unit clock gates closed when idle | all | 26 of 26 gates closed in the idle stretch of 11 runs | `make gates` |
-| Line and branch coverage | 90% | 99.29% of lines, 98.09% of branches | signoff coverage |
+| Bit-exact against the model | all runs | 12 of 12 runs pass, ERRORS[31:16] exact, release sweep in `reset_compute` | signoff bench |
+| Unit clock gates closed when idle | all | 26 of 26 gates closed in the idle stretch of 11 runs | the patched copy's clock gate bench |
+| Line and branch coverage | 90% | 99.29% of lines, 98.31% of branches | signoff coverage |
 | Mutants caught | 85% of all, 70% in control | 28 of 30, 18 of 20 (survivors listed below) | signoff mutants |
-| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0, and at least release 1.1's +6.5 ps | +12.5 ps | signoff slack, goals |
-| Hold at SS, TT and FF | slack at least 0, and at least release 1.1's +3.2 ps | +10.0 ps at FF (+29.4 ps at SS, +17.2 ps at TT) | signoff slack, goals |
+| Setup at SS 0.63 V 100 C, 904.2 ps | slack at least 0, and at least release 1.2's +12.461 ps | +12.461 ps | signoff slack, goals |
+| Hold at SS, TT and FF | slack at least 0, and at least release 1.2's +10.034 ps at FF and +29 ps at SS | +10.034 ps at FF (+29.9 ps at SS, +17.2 ps at TT) | signoff slack, goals |
 | Slew, capacitance | Liberty limits | no pin over | signoff electrical |
 | Clock slew | at most 60 ps at TT | 22.9 ps | signoff clocks |
-| `clk` register skew at SS | at most 50 ps | 37.5 ps (320.5 to 358.0 ps) | scripts/targets.sh |
+| `clk` register skew at SS | at most 50 ps | 37.6 ps (320.5 to 358.0 ps) | scripts/targets.sh |
 | `clk` macro clock pins at SS | 30 to 80 ps after the registers' mean, at most 30 ps apart | 43.5 to 71.8 ps, 28.4 ps apart | scripts/targets.sh |
-| Cells | at most 100,000 | 71,349 at synthesis of the patched copy | signoff size |
+| Cells | at most 100,000 | 71,368 at synthesis of the patched copy | signoff size |
 | Die | at most 21,947 um2 | 21,947 um2 (181.44 x 120.96 um) | signoff goals |
 | SLVT share | at most 35% | 1.9% | scripts/targets.sh |
 | Starting utilization | 56% | 56.1% | scripts/targets.sh |
@@ -153,8 +153,8 @@ and "Release 1.1" the figures of release 1.1.
 | Equivalence, crossings, constraints, exceptions | pass | pass | signoff |
 | DRC | no class beyond a stock block's | pass | signoff drc |
 | LVS and routing | clean | pass | signoff lvs, routing |
-| Power at the workload (estimate, 2.5 mW a macro) | at most 37.5 mW (goal of release 1.1, kept) | 37.17 mW (21.06 mW in the macros) | signoff power, goals |
-| Standard-cell area | at most 9,900 um2 (goal of release 1.1, kept) | 9,830 um2 | signoff goals |
+| Power at the workload (estimate, 2.5 mW a macro) | at most 37.25 mW (goal of release 1.3) | 37.17 mW | signoff power, goals |
+| Standard-cell area | at most 9,832 um2 (goal of release 1.3) | 9,830.2 um2 | signoff goals |
 | Hold buffers in the final netlist | at most 2,000 | 1,505 | scripts/targets.sh |
 | Static IR drop (estimate, 2.5 mW a macro) | at most 3% per rail | 2.63% VSS, 1.77% VDD | signoff ir |
 | Scan shift through every chain | all chains | 8 of 8 chains pass | scripts/scan_shift.sh |
@@ -178,20 +178,19 @@ The RTL was frozen at a067131. These changes followed:
 
 ## Known weaknesses
 
-- Release 1.3 is not signed off. Its sign-off failed the goals of signoff/ime_eco2.toml that setup at SS and hold
-  at FF stay at least at release 1.2's figures, by 0.004 ps and 0.003 ps, on release 1.2's own worst paths. Both
-  ECO 2 runs, with an OA21 on the command flip-flops and with an AND2 on the buffer control's NAND3, read the same
-  two figures. The incremental detailed route met 62 violations near the changed nets in both runs and cleared
-  them by rewiring 36 other nets across the block, clock tree nets among them, which moved those paths. No run
-  that keeps those wires has been signed off.
-- Release 1.2, the signed-off release, loses a beat that the port takes at the 5th `clk` edge after `cfg_ack`
-  of a release rises, together with the set that the beat closes, and the beat is later dropped as a mismatch
-  or, in a set of the same carrier and burst, processed into it. The interface specification describes release
-  1.3, where `re_ready` falls at the 4th edge.
+- ECO 2's detailed route ends after its third pass and leaves the 62 places of release 1.2 where a clock net is
+  closer to a supply strap or a neighbour than its CTS non-default rule asks (61 against VDD or VSS). Sign-off
+  checks the LEF's spacing and passes them. The stage stops on any other violation left. Two runs that let the
+  router clear them rewired clock tree nets and lost 0.004 ps of setup and 0.003 ps of hold, under the goals.
+- Release 1.2 loses a beat that the port takes at the 5th `clk` edge after `cfg_ack` of a release rises,
+  together with the set that the beat closes. Release 1.3 mends it.
 - ECO 2's sweep releases a READY buffer 60 cycles after its last beat, with the input empty. The release in the
-  first cycle of READY has no directed case. It is covered by the clock gate bench's check that no beat is taken
-  while the buffer is held for a drain, in every run, and by the argument in the specification's ECO 2. Two
-  lanes ran only in a scratch copy.
+  first cycle of READY has no directed case. The clock gate bench's check that no beat is taken while the buffer
+  is held for a drain runs in every run and would fail on it, but no run was shown to meet that case, so it rests
+  on the argument in the specification's ECO 2. Two lanes ran only in a scratch copy.
+- Release 1.3's databases were built in this checkout, whose build folder started empty, by `make eco1` at
+  da5d3e6 and `make eco2` at cc7c8a9, and the plain `make signoff` has not run in one piece at the release
+  commit (What was run).
 - Release 1.2's signed-off databases were built by two halves of `make signoff` (release 1.1's at 9860239, ECO
   1's at 911a6dd) in one clone that started with an empty build folder. The plain `make signoff` then ran in
   one piece at 68efa56 on those built stages, and passed, but no clone has run it from an empty build folder at
@@ -300,17 +299,23 @@ and the two status gates are left out, since the status is sent continuously.
 
 ## What was run
 
-The 1.3 candidate was built in this checkout with a build folder that started empty, at 8 threads throughout.
-`make eco1` ran there at commit da5d3e6 and built run `main` to GDS, sign-off's extraction, the ECO round
-(`main_eco`) and ECO 1 (`main_eco1`). Their inputs are the same at d177168, so their content stamps leave them
-as they are. Their stage logs read release 1.2's figures: ECO 1 added 265 cells and ended at +12.46 ps of setup
-and +10.03 ps of hold, as in release 1.2's record. `make eco2` then ran ECO 2 at 6b345e0 and again at d177168, and
-`make signoff-eco2 SIGNOFF_ARGS=--record` after each ended SIGNOFF FAIL on the goals alone (28 checks passed).
-After the second, scripts/xcheck.sh, scripts/scan_shift.sh (8 of 8 chains),
-scripts/targets.sh, scripts/exceptions.sh, the patched copy's clock gate bench (0 failed, no beat taken while the
-buffer was held), scripts/check_floorplan.tcl (84 passed, 0 failed) and eco/count_hold.sh passed on it, and `make handoff` wrote the views of `main_eco2`, and scripts/handoff_check.py (0 failed)
-and scripts/model_check.sh (12 port groups at SS and at FF, every model within 0.05 ps of flat timing) passed on
-them. A rehearsal of CI (.ci/run with an empty HOME, in a fresh clone of commit 6b345e0) ended with exit code 0.
+Release 1.3 was built in this checkout with a build folder that started empty, at 8 threads throughout. `make eco1`
+ran there at commit da5d3e6 and built run `main` to GDS, sign-off's extraction, the ECO round (`main_eco`) and ECO
+1 (`main_eco1`). Their inputs are the same at the release commit, so their content stamps leave them as they are,
+and their stage logs read release 1.2's figures (ECO 1 added 265 cells and ended at +12.46 ps of setup and +10.03
+ps of hold). `make eco2` then ran ECO 2 three times. The runs at 6b345e0 and d177168 let the router clear the clock
+nets' rule spacing, and `make signoff-eco2 SIGNOFF_ARGS=--record` after each ended SIGNOFF FAIL on the slack goals
+alone (28 checks passed). A trial of the route ended after three passes, outside the flow, passed sign-off, and
+became commit cc7c8a9. At that commit `make eco2` gave databases equal to the trial's byte for byte, and `make
+signoff-eco2 SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 29 checks and the goals 12 of 12. scripts/xcheck.sh,
+scripts/scan_shift.sh (8 of 8 chains), scripts/targets.sh, scripts/exceptions.sh, the patched copy's clock gate
+bench (0 failed, no beat taken while the buffer was held), scripts/check_floorplan.tcl (84 passed, 0 failed) and
+eco/count_hold.sh passed on it. `signoff run signoff/ime_eco2.toml --release` on the same run ended SIGNOFF PASS
+with 30 checks, the record check passing. `make handoff` wrote the views of `main_eco2`, and
+scripts/handoff_check.py (0 failed) and scripts/model_check.sh (12 port groups at SS and at FF, every model within
+0.05 ps of flat timing) passed on them. The plain `make signoff` has not run in one piece at the release commit. A
+rehearsal of CI (.ci/run with an empty HOME, in a fresh clone of commit 6b345e0, whose CI inputs equal the release
+commit's) ended with exit code 0.
 
 Release 1.2 was built in a clean clone with an empty build folder, at 8 threads throughout. The plain
 `make signoff` started there at commit c19e5c0, which builds release 1.1, and stopped (by hand, at the end of
