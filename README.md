@@ -19,7 +19,7 @@ The block has one covariance lane (`LANES` = 1) and takes one RE per cycle. The 
 a067131, and flow/outline.mk holds the outline derived from that netlist, a 181.44 x 120.96 um die
 (21,947 um2), which the locked limits hold as a goal. Two RTL changes followed the freeze (see below).
 
-**Release 1.3** (the commit "Release 1.3", flow of cc7c8a9) is the signed-off release. It is release 1.2's layout
+**Release 1.3** (commit db39dbd, flow of cc7c8a9) is the signed-off release. It is release 1.2's layout
 with ECO 2: `re_ready` falls at the edge at which a release request sets `releasing`, so that a beat taken as a
 release drains passes through the pipeline and the set that it closes is reported, where release 1.2 lost that beat
 and that set. The RTL and bench changes are patches in eco2/ that make applies after ECO 1's to a copy under
@@ -65,7 +65,7 @@ shift paths get their own hold margins, and SLVT cells with setup slack become L
 | 1.0 | 3b27063 | +19.4 ps | +6.1 ps | 38.04 mW | 10,203 um2 | 7,692 | 18.2% | `git checkout 3b27063`, then `make signoff` |
 | 1.1 | 545a26f (flow 1bdb02d) | +6.5 ps | +3.2 ps | 37.15 mW | 9,792 um2 | 1,486 | 1.9% | `git checkout 545a26f`, then `make signoff` |
 | 1.2 | commit d2f2abb, flow of 911a6dd | +12.5 ps | +10.0 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout d2f2abb`, then `make signoff` (builds 1.1, then 1.2) |
-| 1.3 | the commit "Release 1.3", flow of cc7c8a9 | +12.461 ps | +10.034 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout cc7c8a9` or later, then `make signoff` (builds 1.1's and 1.2's layouts, then 1.3) |
+| 1.3 | commit db39dbd, flow of cc7c8a9 | +12.461 ps | +10.034 ps | 37.17 mW | 9,830 um2 | 1,505 | 1.9% | `git checkout db39dbd`, then `make signoff` (builds 1.1's and 1.2's layouts, then 1.3) |
 
 A rebuild needs a clean clone with an empty build folder, linked outside the clone, and takes about 2.5 hours at
 8 threads for release 1.1 and about 3.7 hours for both. The rows of 1.0 and 1.1 come from sign-off of each release's
