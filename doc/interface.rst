@@ -498,7 +498,8 @@ Beats already taken pass through the pipeline, and the sets that they close are 
 snapshot taken before the release. When the last of those beats has reached the accumulator, every open set is
 discarded without a snapshot. The block then waits for the SINR stage's last serving read and opens the buffer. A
 release acts on the buffer state of the 4th ``clk`` cycle after ``cfg_ack`` rises, when every synchronizer takes
-its input at the first edge. In READY, ``re_ready`` falls at the edge that ends that cycle, which is the last edge
+its input at the first edge. A set counts as SEALED there only if its ``ce_last`` write was accepted by the 2nd
+edge after ``cfg_ack`` rises. In READY, ``re_ready`` falls at the edge that ends that cycle, which is the last edge
 at which a beat is taken.
 
 Filter restart (bit 4 + c) clears the 56 valid bits of carrier c. The clear takes effect in a cycle in which no
